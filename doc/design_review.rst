@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each fault
+below was shown with its failing case, and the plan was fixed before the RTL was written. Bench runs are named by their
+plusargs (``test=NAME``). Runs and records under ``runs/`` are named by their folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - No work was done in the cycle after acceptance, so a block that waits for the verifier reached decode after edge 7,
+       one cycle over the limit. Every refetched block and every block after the sweep was hit.
+     - serious
+     - Work starts in stage 0. Used predictions reach decode after edge 4, waiting blocks after edge 6, the redirect leaves
+       after edge 5.
+     - Bench latency assertion on every block, in ``test=cold`` and ``test=mismatch``.
+   * - R2
+     - A four-entry queue behind a registered ``fetch_ready`` accepted four blocks in five edges, so a trained stream of
+       short blocks ran at 80% and a waiting stream at 57%.
+     - serious
+     - An eight-entry block buffer, written at acceptance and freed at the block's last pick, with credits counted on free
+       entries.
+     - ``test=workload`` prints ``rate_pct``. ``test=cold`` asserts that ``fetch_ready`` never falls while decode is ready.
+   * - R3
+     - A straddling instruction sent with the next block made a pair of four-instruction blocks take three cycles, while the
+       rate figure still printed 100.
+     - serious
+     - Every instruction is sent with the block where it starts, its window taken from the block and the next block's first
+       14 bytes. The ideal in the rate figure counts instructions that start in each block.
+     - The A/B pair in ``test=straddle``, and straddling blocks in ``test=workload``.
+   * - R4
+     - Every verified block queued a write, and a lookup that met a queued write was unconfident, so in a one-block loop
+       every lookup met the previous instance's write and the loop never used its prediction.
+     - serious
+     - Updates are sent only when they change the entry, and the search covers the retrain request stage and the queue.
+     - Trained loop in ``test=workload`` (four-cycle latency on every block after training).
+   * - R5
+     - With a registered ``dec_ready`` and one output register, a one-cycle decode stall let the next group overwrite the
+       one that was held.
+     - serious
+     - A two-entry output stage, with the registered ``dec_ready`` stalling the pick one cycle later.
+     - ``test=backpressure`` with single-cycle and long stalls, and the exactly-once scoreboard in every run.
+   * - R6
+     - A flush sampled at the edge where a mismatch's redirect was loaded let the redirect leave after fetch had flushed.
+     - serious
+     - A flush sampled at that edge, or held in the flush register at the next one, cancels the redirect.
+     - ``test=flush``, with the flush in the same cycle as a mismatch and one cycle before and after it.
+   * - R7
+     - A block predicted with carry 0 whose last instruction straddled sent it with a short length. Only the next block
+       mismatched, its kill kept the wrong slot, and the refetch repeated it. The reverse case dropped the instruction.
+     - serious
+     - Each block's compare checks its own straddle flag, and a wrong carried-in length is charged to the block where the
+       instruction starts, which is removed, fetched again and retrained.
+     - Straddle mispredictions in both directions in ``test=mismatch``, with the exactly-once scoreboard.
+   * - R8
+     - A ``clk`` reset during an APB write answered ``pslverr``, yet the stale request wrote CTRL after the reset. A read
+       returned a value that the register never held.
+     - serious
+     - The ``clk`` reset reaches the APB side through its own synchroniser, which ends the transfer with ``pslverr`` and
+       ignores the acknowledge and data. The ``clk`` side waits for the request to fall after its reset.
+     - ``test=reset``: APB transfers overlapping ``rst_n``, and an access in the first cycle after it ends.
+   * - R9
+     - Registers behind clock gates missed their synchronous reset. A gated counter read X after reset, and a held
+       ``dec_valid`` survived a reset and delivered a stale block.
+     - serious
+     - Clock gates hold only payload without reset. Valids, pointers, counters and state are on ungated clocks.
+     - The four-state reset simulation, and reset during decode backpressure in ``test=reset``.
+   * - R10
+     - ``fetch_ready`` high in the cycle when ``rst_n`` fell completed a transfer into a register being reset.
+     - minor
+     - Handshake outputs are gated by the raw reset.
+     - Bench assertion that no transfer completes at or after the reset edge, in ``test=reset`` and ``test=preset``.
+   * - R11
+     - A base-table mismatch whose tagged allocation met a saturated victim only decremented the victim, so the refetch
+       repeated the mismatch.
+     - minor
+     - A mismatch update always lowers the providing entry's counter.
+     - ``test=mismatch``: every refetched block waits for the verifier and never repeats its mismatch.
+   * - R12
+     - Choosing the lane count by cell count could give 16 lanes, which halves acceptance and puts waiting blocks at seven
+       cycles.
+     - serious
+     - LANES is 32, and the planned size is corrected to the count at 32.
+     - First synthesis count in ``runs/``, and ``rate_pct`` from ``test=workload``.
+   * - R13
+     - Two rows of six macros with 14 um channels needed 92 um of height against 58 um available.
+     - serious
+     - A block of four columns and three rows at the centre, pairs facing shared 14 um channels, about 66 um by 105 um.
+     - The floorplan check in CI (macro positions, orientations and channels), and the taps in ``signoff run --early``.
+   * - R14
+     - The outline was sized before the scan swap, so the placed design started at 49% instead of 46%.
+     - serious
+     - The core is sized with the scan swap and the taps added, and the starting utilisation is taken on the placed design.
+     - The floorplan check in CI measures the starting utilisation on the placed database.
+   * - R15
+     - The south macro row needed R180, which the plan's orientations excluded.
+     - minor
+     - Replaced by R13. Orientations are R0 and MY, never rotated by 90 degrees.
+     - The floorplan check in CI holds the orientations.
+   * - R16
+     - Scan ports had no delays, leaving unconstrained endpoints in ``shift``.
+     - minor
+     - ``scan_in`` and ``scan_out`` have 5 ns each way in ``shift``, and ``scan_en`` and ``scan_mode`` are held by case
+       analysis.
+     - The flow fails on an unconstrained endpoint, and ``signoff run --early`` checks both modes.
+   * - R17
+     - The kit's flow marks the scan flip-flops and clock gates don't-use, and the set-up script may only remove cells.
+     - minor
+     - Scan flip-flops come from the scan swap and clock gates from instantiation, and both stay don't-use for synthesis
+       and repair.
+     - The scan shift simulation through every chain.
+   * - R18
+     - Sign-off adds 1.5 mW to each macro's Liberty power, so the grid must carry about 5.8 mW a macro with ungated clocks.
+     - minor
+     - Macro clocks are gated by their enables, and the grid is sized for the sum.
+     - ``signoff`` power and ir on the routed design.
+   * - R19
+     - The kit's model of the macro is single-ported and ORs writes.
+     - minor
+     - The project's own two-port model stands behind ``ibp_sram_2p``.
+     - Every bench run, and gate-level simulation, use that model.
+   * - R20
+     - The carry loop (straddle start, select, add, group composition) was estimated at 950 ps over a tall lane column.
+     - note
+     - The verifier is placed compactly, in four groups of eight lanes around the composition.
+     - Placed timing at the slow corner on the trial netlist, in ``runs/``.

@@ -1,0 +1,364 @@
+Interface
+=========
+
+The block has six ports: fetch and redirect on the west edge, decode on the east edge, the fill pass-through from north to
+south, and APB and scan on the south edge. Every port except APB and scan is on the core clock ``clk``. APB is on ``pclk``,
+which is asynchronous to ``clk``. Inputs are sampled and outputs change at the rising edge of their clock, and every output is
+driven from a register, except the reset qualification described under `Resets`_.
+
+Edge 0 of a block is the rising edge of ``clk`` at which it is accepted (``fetch_valid`` and ``fetch_ready`` both 1).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.25 ns.
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous to both clocks.
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 10 ns.
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asynchronous to both clocks.
+   * - ``fetch_valid``
+     - in
+     - 1
+     - A fetch block is offered.
+   * - ``fetch_ready``
+     - out
+     - 1
+     - The block can take a fetch block at the next edge.
+   * - ``fetch_data``
+     - in
+     - 256
+     - The 32 bytes of the block. Byte *i* is ``fetch_data[8i+7:8i]`` and lies at address ``{fetch_addr[47:5], i}``.
+   * - ``fetch_addr``
+     - in
+     - 48
+     - Byte address. Bits 47:5 name the block. For a start block, bits 4:0 give the byte where execution enters it.
+   * - ``fetch_hist``
+     - in
+     - 64
+     - Folded taken-branch history from the branch predictor.
+   * - ``fetch_start``
+     - in
+     - 1
+     - The block is the target of a taken branch, so execution enters it at ``fetch_addr[4:0]``. Otherwise it follows the
+       previously accepted block in sequence and ``fetch_addr[4:0]`` is ignored.
+   * - ``fetch_flush``
+     - in
+     - 1
+     - Drop every block in flight.
+   * - ``redirect_valid``
+     - out
+     - 1
+     - One-cycle pulse: fetch must restart at ``redirect_addr``.
+   * - ``redirect_addr``
+     - out
+     - 48
+     - Byte address of the first instruction of the block to fetch again. Valid when ``redirect_valid`` is 1.
+   * - ``dec_valid``
+     - out
+     - 1
+     - A group of one to four instructions is offered to decode.
+   * - ``dec_ready``
+     - in
+     - 1
+     - Decode takes the group at the next edge.
+   * - ``dec_slot_valid``
+     - out
+     - 4
+     - Which slots hold an instruction. Always ``0001``, ``0011``, ``0111`` or ``1111`` when ``dec_valid`` is 1, and
+       ``0000`` when it is 0.
+   * - ``dec_slot``
+     - out
+     - 496
+     - Four slots of 124 bits. Slot *s* is ``dec_slot[124s+123:124s]``.
+   * - ``dec_addr``
+     - out
+     - 48
+     - Byte address of the instruction in slot 0.
+   * - ``dec_tag``
+     - out
+     - 4
+     - Tag of the fetch block in which the group's instructions start.
+   * - ``dec_kill``
+     - out
+     - 1
+     - One-cycle pulse: decode must drop every instruction it has taken from the block tagged ``dec_kill_tag`` and from every
+       younger block.
+   * - ``dec_kill_tag``
+     - out
+     - 4
+     - Tag of the oldest killed block. Valid when ``dec_kill`` is 1.
+   * - ``fill_in_valid``
+     - in
+     - 1
+     - A fill beat arrives from the L2.
+   * - ``fill_in_data``
+     - in
+     - 576
+     - Fill data.
+   * - ``fill_in_ctrl``
+     - in
+     - 8
+     - Fill control, carried through unchanged.
+   * - ``fill_out_valid``, ``fill_out_data``, ``fill_out_ctrl``
+     - out
+     - 1, 576, 8
+     - The same beat, two cycles later.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 1, 1, 1, 12, 32
+     - APB requester signals.
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - APB completer signals.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. 0 in functional operation.
+   * - ``scan_mode``
+     - in
+     - 1
+     - Test mode: bypasses the reset synchronisers. 0 in functional operation.
+   * - ``scan_in``
+     - in
+     - 16
+     - Scan chain inputs. Chains 0 to 14 are on ``clk``, chain 15 on ``pclk``.
+   * - ``scan_out``
+     - out
+     - 16
+     - Scan chain outputs.
+
+Fetch
+-----
+
+A block is accepted at an edge where ``fetch_valid``, ``fetch_ready`` and ``rst_n`` are 1 and ``fetch_flush`` is 0.
+``fetch_ready`` is a registered credit signal. It does not depend on ``fetch_valid`` in the same cycle. While decode takes
+every group it is offered and every block holds at most four instruction starts, ``fetch_ready`` stays 1 for a stream of one
+block per cycle, whether the blocks use a prediction or wait for the verifier. It is 0 while ``rst_n`` is 0, during the table
+sweep (at least 128 cycles after the core reset ends, and after a clear command), in the cycle after a redirect is issued
+(the redirect cycle), and in the cycle after an edge at which ``fetch_flush`` was 1.
+
+The stream of accepted blocks defines the instruction stream. A start block is entered at ``fetch_addr[4:0]``. A block
+without ``fetch_start`` is entered where the previous block's last instruction ends, at byte 0 when that instruction ends in the
+previous block, and otherwise at the first byte after it. The first block accepted after a reset, a redirect or a flush is
+taken as a start block whatever ``fetch_start`` says. Every instruction that starts in a block at or after its entry byte
+belongs to that block. An instruction that starts in a block and continues into the next one (it straddles) belongs to the
+block where it starts. When the next accepted block is a start block, the straddling instruction is dropped, since it lay past
+a taken branch.
+
+Instruction lengths follow the rules of section `Instruction length rules` of the specification. An instruction that those
+rules would make longer than 15 bytes is given length 15, and the next instruction starts 15 bytes after it.
+
+Tags are assigned to accepted blocks from a 4-bit counter that counts up by one per accepted block. After a kill the counter
+returns to the tag of the killed block, so the block fetched again after the redirect gets that tag. A flush does not reset
+the counter.
+
+Decode
+------
+
+Every instruction of the instruction stream is delivered to decode exactly once, in order, except those of killed blocks,
+which are delivered again after the redirect. A group holds one to four instructions of one block, in address order, in slots
+0 upward. A block takes one group for each four of its instructions (at least one), and may take one more group when its last
+instruction straddles and its length is not yet known when the rest leaves.
+
+A slot holds the instruction's bytes and its length:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Slot bits
+     - Content
+   * - ``[8j+7:8j]``, j = 0 to 14
+     - Byte *j* of the instruction. Bytes at *j* equal to or above the length are 0.
+   * - ``[123:120]``
+     - Length in bytes, 1 to 15.
+
+Slots that ``dec_slot_valid`` marks empty are 0. When ``dec_valid`` is 0, ``dec_slot``, ``dec_addr`` and ``dec_tag`` are
+undefined. A group is taken at an edge where ``dec_valid`` and ``dec_ready`` are 1. A group that is offered stays unchanged
+until it is taken, unless a kill or a flush removes it.
+
+Latency. With decode ready and no older block's group waiting, the first group of a block is offered in the cycle after its
+edge 4 when its start prediction is used, and no later than the cycle after edge 6 otherwise. A straddling instruction that
+leaves in a group of its own is offered no later than the cycle after edge 6 of the next block. The registers behind
+``dec_ready`` add one cycle of delay to a stall: after ``dec_ready`` falls, at most one more group is loaded into the two-entry
+output stage, and none is lost.
+
+Rate. With decode always ready and every prediction used, a block takes one cycle per group, so the east port delivers four
+instructions a cycle when blocks hold four or more instruction starts.
+
+Mismatch and redirect
+---------------------
+
+A block whose start prediction was used is checked against the verifier at its stage 4, the cycle after edge 4. The check
+covers the predicted starts at and after the entry byte, whether the last instruction straddles, and, for a block that
+followed its predecessor in sequence, the entry byte (that is the length of the instruction carried in from the previous
+block). A wrong entry is charged to the previous block, because the wrong instruction started there, and takes priority.
+Otherwise a wrong start or straddle is charged to the block itself.
+
+At edge 5 of the checked block, the charged block and every younger block are removed from the block, ``redirect_valid`` rises
+for one cycle with ``redirect_addr`` set to the charged block's entry address (``{block address, entry byte}``), and
+``dec_kill`` rises for one cycle with ``dec_kill_tag`` set to the charged block's tag. Older blocks are still delivered, and
+groups of older blocks may be offered in the cycle of ``dec_kill``. The redirect leaves 5 cycles after the acceptance of the
+block whose bytes reveal the mismatch, within the limit of 8. Fetch is expected to send the charged block again from
+``redirect_addr``. That block waits for the verifier, because the mismatch lowers the confidence of the entry that predicted
+it, so the same mismatch is never repeated.
+
+Flush
+-----
+
+``fetch_flush`` sampled 1 at an edge drops every block in flight, of every age. At that edge no block is accepted and no
+redirect is loaded. In the next cycle ``dec_valid``, ``dec_kill``, ``redirect_valid`` and ``fetch_ready`` are 0, and from the
+next edge on nothing of the dropped blocks remains. No redirect ever follows a flush, including one that a mismatch found in the
+same cycle. Decode is not sent ``dec_kill`` for a flush, because the flush reaches it directly. Table writes already queued
+survive a flush.
+
+Fill pass-through
+-----------------
+
+A beat sampled on ``fill_in_*`` at edge *n* appears on ``fill_out_*`` after edge *n+2*, unchanged. The path has no
+backpressure. ``fill_out_data`` and ``fill_out_ctrl`` are undefined when ``fill_out_valid`` is 0.
+
+Configuration registers
+-----------------------
+
+APB follows the AMBA APB protocol with ``pready`` and ``pslverr``. A transfer completes in the access phase when
+``apb_pready`` is 1, some cycles after it starts, because the request crosses into the ``clk`` domain and the answer crosses
+back. ``apb_paddr`` is a byte address, and registers are 32 bits at word addresses. An access to an address that is not in the
+table, a write to a read-only register, or an access with ``apb_paddr[1:0]`` other than 0 completes with ``apb_pslverr`` = 1
+and has no effect. ``apb_prdata`` is 0 except in the cycle in which a read completes without error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 10 58
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x3
+     - Bit 0 PREDICT: predictions may be used. Bit 1 TRAIN: table updates are written. Bit 2 CLEAR: writing 1 starts a table
+       sweep; reads 0. Bit 3 ZERO: writing 1 clears every counter; reads 0. Other bits read 0 and ignore writes.
+   * - 0x004
+     - STATUS
+     - RO
+     - 0x1
+     - Bit 0 SWEEP: a table sweep is running. Other bits 0.
+   * - 0x010
+     - BLOCKS
+     - RO
+     - 0
+     - Blocks accepted.
+   * - 0x014
+     - USED
+     - RO
+     - 0
+     - Blocks whose start prediction was used, counted when the prediction is made.
+   * - 0x018
+     - MISMATCH
+     - RO
+     - 0
+     - Mismatches found, including any whose redirect a flush cancelled.
+   * - 0x01C
+     - REDIRECT
+     - RO
+     - 0
+     - Redirects issued.
+   * - 0x020
+     - FLUSH
+     - RO
+     - 0
+     - Edges at which ``fetch_flush`` was sampled 1.
+   * - 0x024
+     - UPDATE
+     - RO
+     - 0
+     - Table words written by the retraining logic (the sweep is not counted).
+   * - 0x028
+     - DROP
+     - RO
+     - 0
+     - Table updates dropped because the write queue was full.
+   * - 0x02C
+     - INSTR
+     - RO
+     - 0
+     - Instructions taken by decode.
+
+Counters are 32 bits and wrap. They count in the ``clk`` domain, and a read returns the value at one edge during the transfer.
+A write of CTRL takes effect in the ``clk`` domain before the transfer completes.
+
+A clear command (CLEAR) during traffic sets ``fetch_ready`` to 0 until the sweep ends, 128 cycles later. Blocks already in
+flight are still delivered, with no prediction used for any lookup during the sweep. Queued table writes are discarded when the
+sweep starts, and updates made during it are dropped (not counted in DROP).
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A lookup and a pending table write to the same entry (in the retrain request stage or the write queue)
+     - The lookup is treated as having no confident prediction, so the block waits for the verifier.
+   * - A read and a write of one SRAM row at the same edge
+     - The read returns the old word, and the lookup is unconfident by the previous row.
+   * - A mismatch and ``fetch_flush`` at the same edge, or a flush at the edge after the mismatch
+     - The flush wins. No redirect and no ``dec_kill`` are issued, and every block is dropped.
+   * - Two mismatches in one cycle (a wrong entry of block k and a wrong start of block k)
+     - The older charge (block k-1) is taken, which also removes block k.
+   * - A mismatch update and a full write queue
+     - One queue place is kept for mismatch updates, which are never dropped. Other updates are dropped and counted in DROP.
+   * - An APB access and the ``clk`` reset
+     - The access completes with ``pslverr`` = 1 and has no effect, if the ``clk`` reset is asserted at any time during it.
+   * - An APB access and ``presetn``
+     - The access is abandoned. The ``clk`` side keeps its registers, and its handshake returns to idle.
+   * - A clear command and traffic
+     - As described above. Blocks in flight complete without predictions.
+   * - Two APB accesses
+     - Served one at a time in order, since APB has one outstanding transfer.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released asynchronously. Each is synchronised in its own clock
+domain by two flip-flops, and the registers behind it are reset synchronously, so a reset must be held for at least three
+cycles of its clock. ``fetch_ready``, ``dec_valid``, ``redirect_valid`` and ``fill_out_valid`` are gated by ``rst_n``
+directly, so no transfer completes at the edge where the reset is asserted or while it is held. ``apb_pready`` is gated by
+``presetn`` likewise.
+
+``rst_n`` alone clears the pipeline, the block buffer, the output stage, the write queue and the counters, restores CTRL, and
+starts the sweep, during which ``fetch_ready`` stays 0. The fill pass-through drops its beats. The APB side keeps running: a
+transfer that overlaps the ``clk`` reset completes with ``pslverr``. After the reset the ``clk`` side takes no APB request until
+it has seen the request low.
+
+``presetn`` alone resets the APB side. The ``clk`` side keeps predicting with its registers unchanged.
+
+In scan shift mode (``scan_mode`` = 1, ``scan_en`` = 1) both clocks run at 10 ns, the reset synchronisers are bypassed and the
+chains shift one bit per cycle from ``scan_in[c]`` to ``scan_out[c]``. Chain polarity and length are given by the scan
+description that the flow writes.

@@ -235,7 +235,8 @@ survive a flush.
 Fill pass-through
 -----------------
 
-A beat sampled on ``fill_in_*`` at edge *n* appears on ``fill_out_*`` after edge *n+2*, unchanged. The path has no
+A beat sampled on ``fill_in_*`` at edge *n* appears on ``fill_out_*`` after edge *n+1*, unchanged, so the next block
+samples it at edge *n+2*. The path has no
 backpressure. ``fill_out_data`` and ``fill_out_ctrl`` are undefined when ``fill_out_valid`` is 0.
 
 Configuration registers
@@ -335,7 +336,11 @@ Requests that meet
    * - A mismatch update and a full write queue
      - One queue place is kept for mismatch updates, which are never dropped. Other updates are dropped and counted in DROP.
    * - An APB access and the ``clk`` reset
-     - The access completes with ``pslverr`` = 1 and has no effect, if the ``clk`` reset is asserted at any time during it.
+     - An access that completes with ``pslverr`` = 1 has had no effect. An access that the ``clk`` reset overlaps completes
+       with ``pslverr`` unless the reset ended before the request reached the ``clk`` side, or was asserted only after the
+       access was made (a register write is then undone by the reset). An access that completes without error was made exactly
+       once. An access that starts within three ``pclk`` cycles after ``rst_n`` rises may still see the reset and complete with
+       ``pslverr``.
    * - An APB access and ``presetn``
      - The access is abandoned. The ``clk`` side keeps its registers, and its handshake returns to idle.
    * - A clear command and traffic
@@ -354,8 +359,9 @@ directly, so no transfer completes at the edge where the reset is asserted or wh
 
 ``rst_n`` alone clears the pipeline, the block buffer, the output stage, the write queue and the counters, restores CTRL, and
 starts the sweep, during which ``fetch_ready`` stays 0. The fill pass-through drops its beats. The APB side keeps running: a
-transfer that overlaps the ``clk`` reset completes with ``pslverr``. After the reset the ``clk`` side takes no APB request until
-it has seen the request low.
+transfer that overlaps the ``clk`` reset completes with ``pslverr`` as the table above states. A request that is already high
+when the ``clk`` reset ends is answered with an error and no access, and the ``clk`` side then takes no request until it has
+seen the request low.
 
 ``presetn`` alone resets the APB side. The ``clk`` side keeps predicting with its registers unchanged.
 

@@ -1,0 +1,26 @@
+module fakeregfile_128x64 (
+  input  wire        rclk,
+  input  wire        wclk,
+  input  wire        ren_in,
+  input  wire        wen_in,
+  input  wire [6:0]  raddr_in,
+  input  wire [6:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:127];
+
+  // read and write of one row at one edge return the old word, since both ports update with non-blocking assignments
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+endmodule

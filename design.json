@@ -11,6 +11,7 @@
     "rtl/ibp_base_table.sv",
     "rtl/ibp_tagged_table.sv",
     "rtl/ibp_retrain.sv",
+    "rtl/ibp_steer_slot.sv",
     "rtl/ibp_steer.sv",
     "rtl/ibp_fill_pipe.sv",
     "rtl/ibp_apb.sv",
@@ -19,24 +20,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ibp_tb",
-    "files": ["model/ibp_model.sv", "tb/ibp_tb.sv"],
+    "files": [
+      "model/ibp_model.sv",
+      "tb/ibp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ibp_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ibp_func.sdc"]},
-  "goal": {"figure": "bench_rate_pct", "claimed": 100},
-  "lineage": {"kind": "own", "documents": ["Caching and Predicting Branch Sequences for Improved Fetch Effectiveness", "Understanding and Predicting Indirect Branch Behavior"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ibp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rate_pct",
+    "claimed": 100
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Caching and Predicting Branch Sequences for Improved Fetch Effectiveness",
+      "Understanding and Predicting Indirect Branch Behavior"
+    ]
+  }
 }

@@ -101,7 +101,7 @@ Ports
      - out
      - 1
      - One-cycle pulse: decode must drop every instruction it has taken from the block tagged ``dec_kill_tag`` and from every
-       younger block.
+       block taken after it. The killed block is always one of the eight most recently accepted blocks.
    * - ``dec_kill_tag``
      - out
      - 4
@@ -163,7 +163,9 @@ previous block, and otherwise at the first byte after it. The first block accept
 taken as a start block whatever ``fetch_start`` says. Every instruction that starts in a block at or after its entry byte
 belongs to that block. An instruction that starts in a block and continues into the next one (it straddles) belongs to the
 block where it starts. When the next accepted block is a start block, the straddling instruction is dropped, since it lay past
-a taken branch.
+a taken branch. The one exception is the block fetched again after a redirect that removed a sequential block: the removed
+block's verified entry byte gave the straddling instruction's length before it was removed, so that instruction belongs to
+the older block, which is kept, and it is delivered.
 
 Instruction lengths follow the rules of section `Instruction length rules` of the specification. An instruction that those
 rules would make longer than 15 bytes is given length 15, and the next instruction starts 15 bytes after it.
@@ -197,8 +199,9 @@ Slots that ``dec_slot_valid`` marks empty are 0. When ``dec_valid`` is 0, ``dec_
 undefined. A group is taken at an edge where ``dec_valid`` and ``dec_ready`` are 1. A group that is offered stays unchanged
 until it is taken, unless a kill or a flush removes it.
 
-Latency. With decode ready and no older block's group waiting, the first group of a block is offered in the cycle after its
-edge 4 when its start prediction is used, and no later than the cycle after edge 6 otherwise. A straddling instruction that
+Latency. With decode ready and no older block's group or straddling instruction waiting, the first group of a block is
+offered in the cycle after its edge 4 when its start prediction is used, and no later than the cycle after edge 6
+otherwise. A straddling instruction that
 leaves in a group of its own is offered no later than the cycle after edge 6 of the next block. The registers behind
 ``dec_ready`` add one cycle of delay to a stall: after ``dec_ready`` falls, at most one more group is loaded into the two-entry
 output stage, and none is lost.
@@ -307,7 +310,7 @@ and has no effect. ``apb_prdata`` is 0 except in the cycle in which a read compl
      - INSTR
      - RO
      - 0
-     - Instructions taken by decode.
+     - Instructions taken by decode, counted one cycle after they are taken.
 
 Counters are 32 bits and wrap. They count in the ``clk`` domain, and a read returns the value at one edge during the transfer.
 A write of CTRL takes effect in the ``clk`` domain before the transfer completes.

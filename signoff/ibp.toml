@@ -26,3 +26,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement; the RTL ties scan_out low"
+
+# the four-state reset simulation catches a valid bit without a reset
+[[fault]]
+patch = "tests/faults/fill_valid_no_reset.patch"
+command = "tests/reset_x/run.sh"
+says = "RESET-X FAIL"

@@ -131,3 +131,40 @@ plusargs (``test=NAME``). Runs and records under ``runs/`` are named by their fo
      - note
      - The verifier is placed compactly, in four groups of eight lanes around the composition.
      - Placed timing at the slow corner on the trial netlist, in ``runs/``.
+
+APB handshake change
+--------------------
+
+The planned handshake was changed during design, because a ``clk`` reset of three cycles can fall between two ``pclk`` edges
+and leave the two sides waiting for each other, and because a short reset in the setup phase let a write be made that was then
+answered with ``pslverr``. In the change, the ``clk`` side answers a request that is already high when its reset ends with an
+error and no access, and the ``pclk`` side follows the answer it gets. The change was reviewed against the requirements alone,
+by cycle-level simulation of each reset in each phase of a transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A1
+     - A read is answered, and a minimum ``rst_n`` pulse that no ``pclk`` edge sees then changes the held read data and
+       error 20 ps before the ``pclk`` edge that takes them, so ``prdata`` can mix two values.
+     - serious
+     - The answer and its data are held through the ``clk`` reset while the request is still high.
+     - ``test=reset`` (APB transfers overlapping ``rst_n``, checked for a value the register never held).
+   * - A2
+     - A requester that keeps ``psel`` high after ``presetn`` falls can start a CTRL write in the two ``pclk`` cycles before
+       the synchronised reset takes hold.
+     - minor
+     - None in the design. APB keeps ``psel`` low during reset, and the interface description states the window.
+     - None.
+   * - A3
+     - A write made just before a ``clk`` reset is answered with ``pslverr``, and CTRL holds the written value until the reset
+       reaches it, for up to 36 ns.
+     - note
+     - The interface description promises no effect that remains after the ``clk`` reset.
+     - ``test=reset``.

@@ -339,13 +339,15 @@ Requests that meet
    * - A mismatch update and a full write queue
      - One queue place is kept for mismatch updates, which are never dropped. Other updates are dropped and counted in DROP.
    * - An APB access and the ``clk`` reset
-     - An access that completes with ``pslverr`` = 1 has had no effect. An access that the ``clk`` reset overlaps completes
+     - An access that completes with ``pslverr`` = 1 has no effect that remains after the ``clk`` reset. An access that the ``clk`` reset overlaps completes
        with ``pslverr`` unless the reset ended before the request reached the ``clk`` side, or was asserted only after the
        access was made (a register write is then undone by the reset). An access that completes without error was made exactly
        once. An access that starts within three ``pclk`` cycles after ``rst_n`` rises may still see the reset and complete with
        ``pslverr``.
    * - An APB access and ``presetn``
-     - The access is abandoned. The ``clk`` side keeps its registers, and its handshake returns to idle.
+     - The access is abandoned and its handshake returns to idle. The ``clk`` side keeps its registers. While ``presetn`` is
+       low the requester keeps ``apb_psel`` low, as APB expects, since a transfer still selected in the two ``pclk`` cycles
+       after ``presetn`` falls may be made before the synchronised reset takes hold.
    * - A clear command and traffic
      - As described above. Blocks in flight complete without predictions.
    * - Two APB accesses

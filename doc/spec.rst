@@ -148,6 +148,117 @@ next block's entry byte, is used only when the carry counter is 3. A lookup that
 entries (in the retrain request stage or in the write queue) is unconfident, which also covers a read and a write of one row
 at the same edge, where the SRAM returns the old word.
 
+Index and history folding
+-------------------------
+
+The 64-bit history is folded by exclusive-or into 10 and 12 bits:
+
+- ``fold10 = h[9:0] ^ h[19:10] ^ h[29:20] ^ h[39:30] ^ h[49:40] ^ h[59:50] ^ h[63:60]``
+- ``fold12 = h[11:0] ^ h[23:12] ^ h[35:24] ^ h[47:36] ^ h[59:48] ^ h[63:60]``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Value
+     - Source
+   * - Tagged index
+     - ``addr[14:5] ^ addr[24:15] ^ fold10``. Bank ``index[9:7]``, row ``index[6:0]``.
+   * - Tagged tag
+     - ``addr[26:15] ^ {fold12[10:0], fold12[11]}``. The odd rotation keeps a one-bit difference in the address and a
+       one-bit difference in the history from colliding in both index and tag.
+   * - Base index
+     - ``addr[13:5]``. Bank ``index[8:7]``, row ``index[6:0]``.
+   * - Base tag
+     - ``addr[25:14]``, written but not compared, since the base table always provides when the tagged table misses.
+
+The read addresses go from the fetch port registers through the hash straight to the macro address pins in stage 0, and only
+the addressed bank of each table is read. The pending-write search compares both indices with the three words of the retrain
+request register and the four places of the write queue in stage 0, and with the request register again in stage 1, because a
+word can enter it at edge 1.
+
+Update policy
+-------------
+
+Every verified block that is not removed updates the entry that provided its prediction, at its stage 4, and only when the
+update changes the entry. A trained loop therefore writes nothing. Counters saturate at 0 and 3.
+
+1. A block whose lookup met a pending write to either of its rows, or overlapped a sweep, sends no update at all, because its
+   read word may be stale. With CTRL.TRAIN at 0 no update is sent either, except the counter lowering of a mismatch.
+2. Mask. The provider's mask is compared with the verified mask at and after the entry byte. When they agree the mask counter
+   rises. When they disagree it falls, and at 0 the mask is replaced by the verified one (zero below the entry byte) with the
+   block's tag.
+3. Carry, at the block's own stage 4. A block that does not straddle has carry 0, which raises or lowers the carry counter, or
+   replaces the carry at counter 0. A block that straddles while its stored carry is 0 has its carry counter lowered at once,
+   which covers a wrong straddle flag. Otherwise the carry stays open until the next block.
+4. Carry, at the next block's stage 4, when that block is sequential: its verified entry byte is the carry, and the same rule
+   applies with only the carry field and its counter enabled in the write mask. A start block closes the open carry with no
+   update.
+5. Allocation. When the base table provided and the mask disagreed, the tagged entry at the block's tagged index is written
+   with the block's tag, the verified mask, carry 0 and both counters 0. When that victim has both counters at 3, only its
+   counters are written, at 2, as in the branch sequence predictor of "Caching and Predicting Branch Sequences for Improved
+   Fetch Effectiveness", section 3.
+6. A mismatch always lowers the providing entry's counter (the mask counter for a wrong mask, the carry counter for a wrong
+   straddle flag or carried-in length), in addition to any allocation. Its words are priority words.
+
+The words of one cycle (the previous block's carry, the block's own word, the allocation) enter the retrain request register
+at edge 5 and then the four-place write queue, which writes the oldest word and, when it targets the other table, the next one,
+at each edge. A priority word needs one free place and any other word two, so other words never take the last place and are
+dropped and counted in DROP instead. A priority word always finds a place: a mismatch removes every younger block, so
+priority cycles are at least seven cycles apart, other words leave at most three places taken, and the queue writes at least
+one word at the edge where priority words arrive.
+
+Sweep
+-----
+
+After the ``clk`` reset and on a clear command, the retrain logic writes a zero word with a full mask to row *r* of all twelve
+banks in cycle *r*, for 128 cycles. ``fetch_ready`` is low while it runs, lookups during it are unconfident, the request
+register and the queue are discarded at its start, and updates made during it are dropped without being counted. A zero word
+has both counters at 0, so nothing is predicted from a swept entry.
+
+Block buffer and credits
+------------------------
+
+The eight-entry block buffer is written at edge 1 from the fetch port registers, into the entry named by the block's tag.
+Each entry learns its starts from the prediction register at edge 2 when the prediction is used, or from the verifier at
+edge 4, and its straddle flag and carry from the used carry prediction, from its own verification (no straddle means carry 0),
+or from the next block's verified entry byte. An entry is freed when its last group leaves the pick.
+
+``fetch_ready`` is a register whose next value is 1 when the occupied entries, the block in the port registers and a block that
+may be accepted at this edge leave room for one more (``buffer_used + s0_valid + fetch_ready <= 7``). It never depends on
+``fetch_valid`` in the same cycle. In a stream of one block a cycle whose predictions are used a block holds its entry for two
+edges, and a waiting block for four, so the buffer holds at most six blocks and ``fetch_ready`` stays high. The remaining
+places absorb blocks of more than four instructions and decode stalls.
+
+Steering
+--------
+
+Each cycle the pick takes the oldest block with instructions left and its next four starts. It reads the prediction register
+directly, so that a used prediction registered at edge 2 is picked in stage 2. An instruction's length is the distance to the
+next start, and the last instruction's length is ``32 - start`` when it does not straddle and ``32 - start + carry`` when it
+does. The straddling instruction joins the block's last group only when the next block is in the buffer and the carry is
+known. Otherwise the group leaves without it and it follows in a group of its own. A next block that is a start block drops
+it, except after a redirect that removed a sequential next block, whose verified entry byte already gave the carry. The pick
+register holds the 46-byte source of the group (the block followed by the next block's first 14 bytes), so the crossbar in
+stage 3 depends on no buffer entry that may be freed. Each slot's window comes from a five-level byte shifter, and bytes at or
+past the length are zero. The two-entry output stage holds the groups for decode. Its second entry's fill state, registered
+with ``dec_ready``, stalls the pick, so that after ``dec_ready`` falls at most one more group is loaded.
+
+Kill, redirect and flush
+------------------------
+
+The compare in stage 4 gives ``mismatch_prev`` (the entry byte, that is the previous block's carry, was wrong) and
+``mismatch_self`` (the mask at and after the entry byte, or the used straddle flag, was wrong). The kill is their OR, gated by
+the flush register, and ``kill_tag`` is the previous block's tag for ``mismatch_prev`` and the block's own tag otherwise. The
+kill reaches every valid bit of every unit in the same cycle and clears them at edge 5: the port registers, every prediction
+and verification stage, the buffer entries from the charged block on, and output-stage groups of those blocks. At the same
+edge the redirect register takes the charged block's entry address, ``dec_kill`` takes its tag, and the tag counter returns to
+it. ``fetch_ready`` is low in the redirect cycle, and the next block accepted is a start block whatever ``fetch_start`` says.
+
+``fetch_flush`` goes into a register at the west pins. At the edge where it is sampled, the redirect register is not loaded and
+no block is accepted. In the next cycle the flush register is 1. It gates ``dec_valid``, ``dec_slot_valid`` and ``dec_kill``
+at the east pins and the redirect load, and clears every valid of every unit at the following edge. The write queue is kept.
+
 Clocks, resets and modes
 ------------------------
 

@@ -62,7 +62,9 @@ module ibp_csr (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fresh <= 1'b1;
-      ack_q <= 1'b0;
+      // an answer the pclk side may already be taking is held through the reset, so its data cannot change under it
+      if (!req_seen)
+        ack_q <= 1'b0;
     end else begin
       if (!req_seen)
         fresh <= 1'b0;
@@ -99,7 +101,7 @@ module ibp_csr (
   assign error = !mapped || (req_write && !writable);
 
   always_ff @(posedge clk) begin
-    if (access || stale) begin
+    if (rst_n && (access || stale)) begin
       ack_rdata <= read_value;
       ack_error <= error || stale;
     end

@@ -73,7 +73,8 @@ module ibp_index (
       tag_count <= '0;
       force_start <= 1'b1;
     end else begin
-      if (kill) begin
+      // a flush at the kill edge cancels the kill, so tags run on
+      if (kill && !fetch_flush) begin
         tag_count <= kill_tag;
       end else if (accept) begin
         tag_count <= tag_count + 4'd1;

@@ -309,6 +309,7 @@ module ibp_retrain (
   logic [9:0]  previous_index;
   logic [3:0]  previous_carry;
   logic [1:0]  previous_carry_count;
+  logic [1:0]  previous_mask_count;
 
   // kill and redirect
   logic mismatch;
@@ -363,7 +364,8 @@ module ibp_retrain (
     own_write.data.tag = s4_block.tagged_hit ? s4_block.tagged_tag : s4_block.addr[25:14];
     own_write.parts = '0;
 
-    if (mask_agree) begin
+    // a mismatch of any kind lowers the mask counter too, so that the refetched block waits for the verifier
+    if (mask_agree && !mismatch_self) begin
       if (own_old.mask_count != 2'd3) begin
         own_write.data.mask_count = own_old.mask_count + 2'd1;
         own_write.parts[PART_MASK_COUNT] = 1'b1;
@@ -371,7 +373,7 @@ module ibp_retrain (
     end else if (own_old.mask_count != 2'd0) begin
       own_write.data.mask_count = own_old.mask_count - 2'd1;
       own_write.parts[PART_MASK_COUNT] = 1'b1;
-    end else begin
+    end else if (!mask_agree) begin
       own_write.parts[PART_MASK] = 1'b1;
     end
 
@@ -447,6 +449,10 @@ module ibp_retrain (
     end else begin
       carry_write.parts[PART_CARRY] = 1'b1;
     end
+    if (mismatch_prev && previous_mask_count != 2'd0) begin
+      carry_write.data.mask_count = previous_mask_count - 2'd1;
+      carry_write.parts[PART_MASK_COUNT] = 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -468,6 +474,7 @@ module ibp_retrain (
       previous_index <= own_write.index;
       previous_carry <= own_old.carry;
       previous_carry_count <= own_old.carry_count;
+      previous_mask_count <= own_valid ? own_write.data.mask_count : own_old.mask_count;
     end
   end
 

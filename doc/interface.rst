@@ -202,7 +202,8 @@ until it is taken, unless a kill or a flush removes it.
 Latency. With decode ready and no older block's group or straddling instruction waiting, the first group of a block is
 offered in the cycle after its edge 4 when its start prediction is used, and no later than the cycle after edge 6
 otherwise. A straddling instruction that
-leaves in a group of its own is offered no later than the cycle after edge 6 of the next block. The registers behind
+leaves in a group of its own is offered no later than the cycle after edge 6 of the next block (after a kill, of the block
+fetched in place of the removed one). The registers behind
 ``dec_ready`` add one cycle of delay to a stall: after ``dec_ready`` falls, at most one more group is loaded into the two-entry
 output stage, and none is lost.
 

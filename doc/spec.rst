@@ -128,13 +128,14 @@ Both tables use one 64-bit word format. The base table's tag comes from address 
      - 1 at each byte where an instruction starts, at or after the entry byte with which the entry was trained.
    * - 35:32
      - carry
-     - Bytes of the block's last instruction that lie in the next block, 0 to 14.
+     - Bytes of the block's last instruction that lie in the next block, 0 to 14, or 15 for an instruction that straddles
+       and whose length has not been seen yet (the next block was never a sequential one).
    * - 47:36
      - tag
      - Partial tag.
    * - 49:48
      - mask counter
-     - Confidence of the mask and of the straddle flag that it implies.
+     - Confidence of the mask and of the straddle flag (carry not 0).
    * - 51:50
      - carry counter
      - Confidence of the carry.
@@ -142,9 +143,11 @@ Both tables use one 64-bit word format. The base table's tag comes from address 
      - reserved
      - Written as zero, never read.
 
-The tagged table provides when its tag matches, and the base table otherwise. A block's mask is used only when the mask counter
-is 3, the entry byte is known and the mask has a start at the entry byte. Its carry, and with it the straddle flag and the
-next block's entry byte, is used only when the carry counter is 3. A lookup that finds a pending write to either of its
+The tagged table provides when its tag matches, and the base table otherwise. A block's mask, and with it the straddle flag,
+is used only when the mask counter is 3, the entry byte is known and the mask has a start at the entry byte. Its carry, and
+with it the length of the straddling instruction and the next block's entry byte, is used only when the carry counter is 3
+and the carry is not 15. The straddle flag belongs to the mask because a block that is always followed by a taken branch never
+learns its carry, yet its straddling instruction must be dropped at once to keep the rate. A lookup that finds a pending write to either of its
 entries (in the retrain request stage or in the write queue) is unconfident, which also covers a read and a write of one row
 at the same edge, where the SRAM returns the old word.
 
@@ -185,21 +188,22 @@ update changes the entry. A trained loop therefore writes nothing. Counters satu
 
 1. A block whose lookup met a pending write to either of its rows, or overlapped a sweep, sends no update at all, because its
    read word may be stale. With CTRL.TRAIN at 0 no update is sent either, except the counter lowering of a mismatch.
-2. Mask. The provider's mask is compared with the verified mask at and after the entry byte. When they agree the mask counter
-   rises. When they disagree it falls, and at 0 the mask is replaced by the verified one (zero below the entry byte) with the
-   block's tag.
+2. Mask. The provider's mask and straddle flag are compared with the verified ones, the mask at and after the entry byte.
+   When they agree the mask counter rises. When they disagree it falls, and at 0 the mask is replaced by the verified one
+   (zero below the entry byte) with the block's tag, and a wrong straddle flag with carry 0 or 15 and a carry counter of 0.
 3. Carry, at the block's own stage 4. A block that does not straddle has carry 0, which raises or lowers the carry counter, or
    replaces the carry at counter 0. A block that straddles while its stored carry is 0 has its carry counter lowered at once,
-   which covers a wrong straddle flag. Otherwise the carry stays open until the next block.
+   or at counter 0 its carry set to 15. Otherwise the carry stays open until the next block.
 4. Carry, at the next block's stage 4, when that block is sequential: its verified entry byte is the carry, and the same rule
    applies with only the carry field and its counter enabled in the write mask. A start block closes the open carry with no
    update.
 5. Allocation. When the base table provided and the mask disagreed, the tagged entry at the block's tagged index is written
-   with the block's tag, the verified mask, carry 0 and both counters 0. When that victim has both counters at 3, only its
+   with the block's tag, the verified mask, carry 0 (15 when the block straddles) and both counters 0. When that victim has both counters at 3, only its
    counters are written, at 2, as in the branch sequence predictor of "Caching and Predicting Branch Sequences for Improved
    Fetch Effectiveness", section 3.
-6. A mismatch always lowers the providing entry's counter (the mask counter for a wrong mask, the carry counter for a wrong
-   straddle flag or carried-in length), in addition to any allocation. Its words are priority words.
+6. A mismatch always lowers the providing entry's mask counter, and also its carry counter for a wrong straddle flag or
+   carried-in length, in addition to any allocation, so the block fetched again waits for the verifier. This holds with
+   CTRL.TRAIN at 0 too. Its words are priority words.
 
 The words of one cycle (the previous block's carry, the block's own word, the allocation) enter the retrain request register
 at edge 5 and then the four-place write queue, which writes the oldest word and, when it targets the other table, the next one,

@@ -703,6 +703,7 @@ package ibp_model;
     longint accepted;
     bit killed;
     bit has_next;
+    longint next_accepted;
     bit next_is_start;
     logic [111:0] next_head;
     int starts [$];
@@ -727,6 +728,7 @@ package ibp_model;
       bad = 0;
       killed = 0;
       has_next = 0;
+      next_accepted = -1;
       final_list = 0;
       first_offer = -1;
       last_take = -1;
@@ -810,9 +812,13 @@ package ibp_model;
       if (previous != null) begin
         if (!previous.has_next) begin
           previous.has_next = 1;
+          previous.next_accepted = edge_count;
           previous.next_head = data[111:0];
           previous.next_is_start = start_pin && !after_kill;
           previous.evaluate();
+        end else if (after_kill) begin
+          // the next block was removed by the kill and this one replaces it
+          previous.next_accepted = edge_count;
         end
         if (!b.start) b.entry = previous.carry;
       end

@@ -183,7 +183,7 @@ module ibp #(
   // verifier
   logic         pred_mask_used;
   logic [31:0]  pred_mask;
-  logic         pred_carry_used;
+  logic         pred_straddle_used;
   logic [3:0]   pred_carry;
   logic         pred_entry_used;
   logic [4:0]   pred_entry;
@@ -208,7 +208,7 @@ module ibp #(
     .kill            (kill || flush_all),
     .pred_mask_used  (pred_mask_used),
     .pred_mask       (pred_mask),
-    .pred_carry_used (pred_carry_used),
+    .pred_straddle_used (pred_straddle_used),
     .pred_carry      (pred_carry),
     .pred_entry_used (pred_entry_used),
     .pred_entry      (pred_entry),
@@ -234,6 +234,7 @@ module ibp #(
   logic [4:0]   pred2_entry;
   logic         pred2_entry_known;
   logic         pred2_carry_used;
+  logic         pred2_straddle_used;
   logic [3:0]   pred2_carry;
   logic         redirect_valid_q;
   logic         ev_used;
@@ -268,10 +269,11 @@ module ibp #(
     .pred2_entry        (pred2_entry),
     .pred2_entry_known  (pred2_entry_known),
     .pred2_carry_used   (pred2_carry_used),
+    .pred2_straddle_used (pred2_straddle_used),
     .pred2_carry        (pred2_carry),
     .pred_mask_used     (pred_mask_used),
     .pred_mask          (pred_mask),
-    .pred_carry_used    (pred_carry_used),
+    .pred_straddle_used (pred_straddle_used),
     .pred_carry         (pred_carry),
     .pred_entry_used    (pred_entry_used),
     .pred_entry         (pred_entry),
@@ -327,6 +329,7 @@ module ibp #(
     .pred2_entry       (pred2_entry),
     .pred2_entry_known (pred2_entry_known),
     .pred2_carry_used  (pred2_carry_used),
+    .pred2_straddle_used (pred2_straddle_used),
     .pred2_carry       (pred2_carry),
     .ver_valid         (ver_valid),
     .ver_tag           (ver_tag),

@@ -29,11 +29,12 @@ module ibp_retrain (
   output logic [4:0]           pred2_entry,
   output logic                 pred2_entry_known,
   output logic                 pred2_carry_used,
+  output logic                 pred2_straddle_used,
   output logic [3:0]           pred2_carry,
 
   output logic                 pred_mask_used,
   output logic [31:0]          pred_mask,
-  output logic                 pred_carry_used,
+  output logic                 pred_straddle_used,
   output logic [3:0]           pred_carry,
   output logic                 pred_entry_used,
   output logic [4:0]           pred_entry,
@@ -88,6 +89,7 @@ module ibp_retrain (
     logic [3:0] parts;
   } write_t;
 
+  localparam logic [3:0] CARRY_UNKNOWN = 4'd15;
   localparam int PART_MASK = 0;
   localparam int PART_MASK_COUNT = 1;
   localparam int PART_CARRY = 2;
@@ -199,12 +201,15 @@ module ibp_retrain (
   logic s1_confident;
   logic s1_mask_used;
   logic s1_carry_used;
+  logic s1_straddle_used;
 
   assign s1_no_update = s1_pending || (|request_match) || s1_sweep || sweep_busy;
   assign s1_confident = predict_enable && !s1_no_update;
   assign s1_mask_used = s1_confident && s1_entry_known && provider_entry.mask_count == 2'd3 &&
                         provider_mask[s1_entry];
-  assign s1_carry_used = s1_confident && provider_entry.carry_count == 2'd3;
+  // carry 15 records a straddle whose length has not been seen yet, so only the straddle flag can be used
+  assign s1_carry_used = s1_confident && provider_entry.carry_count == 2'd3 && provider_entry.carry != CARRY_UNKNOWN;
+  assign s1_straddle_used = s1_mask_used || s1_carry_used;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,6 +234,7 @@ module ibp_retrain (
     logic        entry_known;
     logic        mask_used;
     logic        carry_used;
+    logic        straddle_used;
     logic        tagged_hit;
     logic        no_update;
     entry_t      provider;
@@ -254,6 +260,7 @@ module ibp_retrain (
     s1_block.entry_known = s1_entry_known;
     s1_block.mask_used = s1_mask_used;
     s1_block.carry_used = s1_carry_used;
+    s1_block.straddle_used = s1_straddle_used;
     s1_block.tagged_hit = tagged_read_hit;
     s1_block.no_update = s1_no_update;
     s1_block.provider = provider_entry;
@@ -290,12 +297,13 @@ module ibp_retrain (
   assign pred2_entry = s2_block.entry;
   assign pred2_entry_known = s2_block.entry_known;
   assign pred2_carry_used = s2_block.carry_used;
+  assign pred2_straddle_used = s2_block.straddle_used;
   assign pred2_carry = s2_block.provider.carry;
 
   // prediction to the verifier
   assign pred_mask_used = s4_block.mask_used;
   assign pred_mask = s4_block.provider.mask;
-  assign pred_carry_used = s4_block.carry_used;
+  assign pred_straddle_used = s4_block.straddle_used;
   assign pred_carry = s4_block.provider.carry;
   assign pred_entry_used = !s4_block.start && s4_block.entry_known;
   assign pred_entry = s4_block.entry;
@@ -339,7 +347,8 @@ module ibp_retrain (
 
   assign verified_from_entry = from_entry(ver_entry);
   assign verified_mask = ver_mask & verified_from_entry;
-  assign mask_agree = ((s4_block.provider.mask ^ ver_mask) & verified_from_entry) == '0;
+  assign mask_agree = ((s4_block.provider.mask ^ ver_mask) & verified_from_entry) == '0 &&
+                      (s4_block.provider.carry != 4'd0) == ver_straddle;
   // a mismatch lowers its counter even with training off, or the refetched block would repeat it
   assign update_enable = s4_valid && !s4_block.no_update && (train_enable || mismatch_self) && !sweep_busy;
 
@@ -375,24 +384,36 @@ module ibp_retrain (
       own_write.parts[PART_MASK_COUNT] = 1'b1;
     end else if (!mask_agree) begin
       own_write.parts[PART_MASK] = 1'b1;
+      if ((own_old.carry != 4'd0) != ver_straddle) begin
+        own_write.data.carry = ver_straddle ? CARRY_UNKNOWN : 4'd0;
+        own_write.data.carry_count = 2'd0;
+        own_write.parts[PART_CARRY] = 1'b1;
+        own_write.parts[PART_CARRY_COUNT] = 1'b1;
+      end
     end
 
-    if (carry_known) begin
-      if (carry_agree) begin
-        if (own_old.carry_count != 2'd3) begin
-          own_write.data.carry_count = own_old.carry_count + 2'd1;
+    // a carry replaced together with the mask is left as written
+    if (!own_write.parts[PART_CARRY]) begin
+      if (carry_known) begin
+        if (carry_agree) begin
+          if (own_old.carry_count != 2'd3) begin
+            own_write.data.carry_count = own_old.carry_count + 2'd1;
+            own_write.parts[PART_CARRY_COUNT] = 1'b1;
+          end
+        end else if (own_old.carry_count != 2'd0) begin
+          own_write.data.carry_count = own_old.carry_count - 2'd1;
           own_write.parts[PART_CARRY_COUNT] = 1'b1;
+        end else begin
+          own_write.data.carry = 4'd0;
+          own_write.parts[PART_CARRY] = 1'b1;
         end
-      end else if (own_old.carry_count != 2'd0) begin
+      end else if (carry_lower_now) begin
         own_write.data.carry_count = own_old.carry_count - 2'd1;
         own_write.parts[PART_CARRY_COUNT] = 1'b1;
-      end else begin
-        own_write.data.carry = 4'd0;
+      end else if (ver_straddle && own_old.carry == 4'd0) begin
+        own_write.data.carry = CARRY_UNKNOWN;
         own_write.parts[PART_CARRY] = 1'b1;
       end
-    end else if (carry_lower_now) begin
-      own_write.data.carry_count = own_old.carry_count - 2'd1;
-      own_write.parts[PART_CARRY_COUNT] = 1'b1;
     end
   end
 
@@ -410,7 +431,7 @@ module ibp_retrain (
     alloc_write.tagged_table = 1'b1;
     alloc_write.index = s4_block.tagged_index;
     alloc_write.data.mask = verified_mask;
-    alloc_write.data.carry = 4'd0;
+    alloc_write.data.carry = ver_straddle ? CARRY_UNKNOWN : 4'd0;
     alloc_write.data.tag = s4_block.tagged_tag;
     if (victim_saturated) begin
       alloc_write.data.mask_count = 2'd2;

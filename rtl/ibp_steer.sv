@@ -16,6 +16,7 @@ module ibp_steer (
   input  logic [4:0]     pred2_entry,
   input  logic           pred2_entry_known,
   input  logic           pred2_carry_used,
+  input  logic           pred2_straddle_used,
   input  logic [3:0]     pred2_carry,
 
   input  logic           ver_valid,
@@ -47,6 +48,7 @@ module ibp_steer (
   function automatic logic [6:0] learn_carry(
     input logic [6:0] held,
     input logic       predicted,
+    input logic       predicted_carry_known,
     input logic [3:0] predicted_carry,
     input logic       verified,
     input logic       verified_straddle,
@@ -57,7 +59,7 @@ module ibp_steer (
 
     result = held;
     if (predicted) begin
-      result = {1'b1, predicted_carry != 4'd0, 1'b1, predicted_carry};
+      result = {1'b1, predicted_carry != 4'd0, predicted_carry_known, predicted_carry};
     end
 
     // a predicted carry survives the block's own check only when it also straddles
@@ -194,12 +196,12 @@ module ibp_steer (
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       mask_from_pred[i] = pred2_valid && pred2_mask_used && pred2_tag[2:0] == 3'(i);
-      carry_from_pred[i] = pred2_valid && pred2_carry_used && pred2_tag[2:0] == 3'(i);
+      carry_from_pred[i] = pred2_valid && pred2_straddle_used && pred2_tag[2:0] == 3'(i);
       carry_from_ver[i] = ver_valid && ver_tag[2:0] == 3'(i);
       carry_from_next[i] = ver_valid && ver_sequential && ver_tag[2:0] == 3'(i + 1);
       mask_write[i] = mask_from_pred[i] || carry_from_ver[i];
       entry_learned[i] = learn_carry({entry_straddle_known[i], entry_straddle[i], entry_carry_known[i], entry_carry[i]},
-                                     carry_from_pred[i], pred2_carry,
+                                     carry_from_pred[i], pred2_carry_used, pred2_carry,
                                      carry_from_ver[i], ver_straddle,
                                      carry_from_next[i], ver_entry[3:0]);
     end
@@ -230,7 +232,7 @@ module ibp_steer (
   assign next_index = cur[2:0] + 3'd1;
   assign cur_live = !cur_unset && entry_valid[cur_index];
   assign pred2_hit = pred2_valid && pred2_mask_used && pred2_tag == cur;
-  assign pred2_carry_hit = pred2_valid && pred2_carry_used && pred2_tag == cur;
+  assign pred2_carry_hit = pred2_valid && pred2_straddle_used && pred2_tag == cur;
   assign ver_hit = ver_valid && ver_tag == cur;
   assign ver_next_hit = ver_valid && ver_sequential && ver_tag == cur + 4'd1;
 
@@ -249,7 +251,7 @@ module ibp_steer (
 
   assign cur_carry_state = learn_carry({entry_straddle_known[cur_index], entry_straddle[cur_index],
                                         entry_carry_known[cur_index], entry_carry[cur_index]},
-                                       pred2_carry_hit, pred2_carry,
+                                       pred2_carry_hit, pred2_carry_used, pred2_carry,
                                        ver_hit, ver_straddle,
                                        ver_next_hit, ver_entry[3:0]);
   assign straddle_known = cur_carry_state[6];

@@ -9,7 +9,7 @@ module ibp_verify (
   input  logic         kill,
   input  logic         pred_mask_used,
   input  logic [31:0]  pred_mask,
-  input  logic         pred_carry_used,
+  input  logic         pred_straddle_used,
   input  logic [3:0]   pred_carry,
   input  logic         pred_entry_used,
   input  logic [4:0]   pred_entry,
@@ -618,7 +618,7 @@ module ibp_verify (
   logic entry_wrong;
 
   assign mask_wrong = pred_mask_used & (|((pred_mask ^ ver_mask) & ver_from_entry));
-  assign carry_wrong = pred_carry_used & ((pred_carry != 4'd0) != ver_straddle);
+  assign carry_wrong = pred_straddle_used & ((pred_carry != 4'd0) != ver_straddle);
   assign entry_wrong = pred_entry_used & (pred_entry != ver_entry);
 
   assign mismatch_self = ver_valid & (mask_wrong | carry_wrong);

@@ -168,3 +168,56 @@ by cycle-level simulation of each reset in each phase of a transfer.
      - note
      - The interface description promises no effect that remains after the ``clk`` reset.
      - ``test=reset``.
+
+Straddle flag change
+--------------------
+
+The plan tied the straddle flag to the carry counter. A block that is always followed by a taken branch never learns its
+carry, because only a sequential next block reveals it, so its straddle flag was never predicted and dropping its straddling
+instruction cost a pick cycle (``rate_pct`` 99 on seven of a hundred bench seeds). A straddle or carry mismatch also left the
+mask counter at 3, so the refetched block still used its mask. In the change the straddle flag is predicted with the mask, a
+carry of 15 records a straddle of unknown length, and every mismatch lowers the charged entry's counters. The change was
+reviewed against the requirements alone by working blocks, table words and updates through it by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A mismatch word built from the lookup's read is written before an older ordinary word to the same entry, which then
+       restores a saturated carry counter, and the carried-in mismatch repeats.
+     - serious
+     - None needed: the write queue is in order, so the mismatch word is always written after every older word. The order is
+       now stated in the specification.
+     - ``test=mismatch`` (no refetched block repeats its mismatch).
+   * - S2
+     - A mask mismatch lowered only the mask counter, so the refetched block still used its carry, which its removed next
+       block had never checked, and could be charged again.
+     - serious
+     - A mismatch lowers both counters of the charged entry.
+     - ``test=mismatch`` (every refetched block waits for the verifier).
+   * - S3
+     - A straddle flag predicted by the carry alone killed a block whose every start came from the verifier.
+     - minor
+     - The block's own compare checks the flag only when the mask was used. A used carry is checked by the next block.
+     - ``test=mismatch`` and ``test=branch``.
+   * - S4
+     - A tagged victim whose carry never trains (always followed by a taken branch) was never protected from eviction.
+     - minor
+     - The mask counter alone protects a victim.
+     - None beyond the bench's training runs. The hash makes a directed case hard to build from the ports.
+   * - S5
+     - A stored carry of 15 on a block that no longer straddles seemed to wait for the mask counter to decay.
+     - note
+     - None: a carry counter of 0 already replaces the carry with 0 at the block's own stage 4. The rule is stated.
+     - ``test=mismatch`` (straddle goes).
+   * - S6
+     - Whether a mismatch's lowering adds to the update's own counter change was not stated.
+     - note
+     - The specification states that it replaces it.
+     - None.

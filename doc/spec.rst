@@ -146,7 +146,9 @@ Both tables use one 64-bit word format. The base table's tag comes from address 
 The tagged table provides when its tag matches, and the base table otherwise. A block's mask, and with it the straddle flag,
 is used only when the mask counter is 3, the entry byte is known and the mask has a start at the entry byte. Its carry, and
 with it the length of the straddling instruction and the next block's entry byte, is used only when the carry counter is 3
-and the carry is not 15. The straddle flag belongs to the mask because a block that is always followed by a taken branch never
+and the carry is a count (0 to 14, not 15). The straddle flag is checked at the block's own compare only when the mask was
+used, because only then has it steered delivery before the verifier. A carry used without the mask is checked by the next
+block's carried-in compare. The straddle flag belongs to the mask because a block that is always followed by a taken branch never
 learns its carry, yet its straddling instruction must be dropped at once to keep the rate. A lookup that finds a pending write to either of its
 entries (in the retrain request stage or in the write queue) is unconfident, which also covers a read and a write of one row
 at the same edge, where the SRAM returns the old word.
@@ -198,16 +200,19 @@ update changes the entry. A trained loop therefore writes nothing. Counters satu
    applies with only the carry field and its counter enabled in the write mask. A start block closes the open carry with no
    update.
 5. Allocation. When the base table provided and the mask disagreed, the tagged entry at the block's tagged index is written
-   with the block's tag, the verified mask, carry 0 (15 when the block straddles) and both counters 0. When that victim has both counters at 3, only its
-   counters are written, at 2, as in the branch sequence predictor of "Caching and Predicting Branch Sequences for Improved
-   Fetch Effectiveness", section 3.
-6. A mismatch always lowers the providing entry's mask counter, and also its carry counter for a wrong straddle flag or
-   carried-in length, in addition to any allocation, so the block fetched again waits for the verifier. This holds with
-   CTRL.TRAIN at 0 too. Its words are priority words.
+   with the block's tag, the verified mask, carry 0 (15 when the block straddles) and both counters 0. When that victim's mask
+   counter is 3, only its counters are written, the mask counter at 2 and the carry counter at 2 if it was 3, as in the branch
+   sequence predictor of "Caching and Predicting Branch Sequences for Improved Fetch Effectiveness", section 3. The mask
+   counter alone protects the victim because a block that is always followed by a taken branch never trains its carry.
+6. A mismatch always lowers both counters of the charged block's providing entry by one, in addition to any allocation, so
+   the block fetched again uses neither its mask nor its carry and waits for the verifier. The lowering takes the place of
+   that update's own change to the counter, and is not added to it. This holds with CTRL.TRAIN at 0 too. Its words are
+   priority words. A lookup that met a pending write is never confident, so it never mismatches.
 
 The words of one cycle (the previous block's carry, the block's own word, the allocation) enter the retrain request register
-at edge 5 and then the four-place write queue, which writes the oldest word and, when it targets the other table, the next one,
-at each edge. A priority word needs one free place and any other word two, so other words never take the last place and are
+at edge 5 and then the four-place write queue, in that order. The queue writes the oldest word and, when it targets the other
+table, the next one, at each edge. Words are never reordered, so a priority word is never overtaken by an older word to the
+same entry. A priority word needs one free place and any other word two, so other words never take the last place and are
 dropped and counted in DROP instead. A priority word always finds a place: a mismatch removes every younger block, so
 priority cycles are at least seven cycles apart, other words leave at most three places taken, and the queue writes at least
 one word at the edge where priority words arrive.

@@ -202,6 +202,7 @@ module ibp_retrain (
   logic s1_mask_used;
   logic s1_carry_used;
   logic s1_straddle_used;
+  logic s1_flag_checked;
 
   assign s1_no_update = s1_pending || (|request_match) || s1_sweep || sweep_busy;
   assign s1_confident = predict_enable && !s1_no_update;
@@ -210,6 +211,7 @@ module ibp_retrain (
   // carry 15 records a straddle whose length has not been seen yet, so only the straddle flag can be used
   assign s1_carry_used = s1_confident && provider_entry.carry_count == 2'd3 && provider_entry.carry != CARRY_UNKNOWN;
   assign s1_straddle_used = s1_mask_used || s1_carry_used;
+  assign s1_flag_checked = s1_mask_used;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -235,6 +237,7 @@ module ibp_retrain (
     logic        mask_used;
     logic        carry_used;
     logic        straddle_used;
+    logic        flag_checked;
     logic        tagged_hit;
     logic        no_update;
     entry_t      provider;
@@ -261,6 +264,7 @@ module ibp_retrain (
     s1_block.mask_used = s1_mask_used;
     s1_block.carry_used = s1_carry_used;
     s1_block.straddle_used = s1_straddle_used;
+    s1_block.flag_checked = s1_flag_checked;
     s1_block.tagged_hit = tagged_read_hit;
     s1_block.no_update = s1_no_update;
     s1_block.provider = provider_entry;
@@ -303,7 +307,8 @@ module ibp_retrain (
   // prediction to the verifier
   assign pred_mask_used = s4_block.mask_used;
   assign pred_mask = s4_block.provider.mask;
-  assign pred_straddle_used = s4_block.straddle_used;
+  // a flag from the carry alone steers nothing before the verifier, and its carry is checked by the next block
+  assign pred_straddle_used = s4_block.flag_checked;
   assign pred_carry = s4_block.provider.carry;
   assign pred_entry_used = !s4_block.start && s4_block.entry_known;
   assign pred_entry = s4_block.entry;
@@ -415,6 +420,12 @@ module ibp_retrain (
         own_write.parts[PART_CARRY] = 1'b1;
       end
     end
+
+    // a block charged with a mismatch has both counters lowered, so its refetch uses neither its mask nor its carry
+    if (mismatch_self && !own_write.parts[PART_CARRY] && own_old.carry_count != 2'd0) begin
+      own_write.data.carry_count = own_old.carry_count - 2'd1;
+      own_write.parts[PART_CARRY_COUNT] = 1'b1;
+    end
   end
 
   assign own_valid = update_enable && own_write.parts != '0;
@@ -424,7 +435,8 @@ module ibp_retrain (
   logic   alloc_valid;
   logic   victim_saturated;
 
-  assign victim_saturated = s4_block.victim_mask_count == 2'd3 && s4_block.victim_carry_count == 2'd3;
+  // a block always followed by a taken branch never trains its carry, so the mask counter alone protects it
+  assign victim_saturated = s4_block.victim_mask_count == 2'd3;
   assign alloc_valid = update_enable && train_enable && !s4_block.tagged_hit && !mask_agree;
 
   always_comb begin
@@ -436,7 +448,7 @@ module ibp_retrain (
     if (victim_saturated) begin
       alloc_write.data.mask_count = 2'd2;
       alloc_write.data.carry_count = 2'd2;
-      alloc_write.parts = 4'b1010;
+      alloc_write.parts = {s4_block.victim_carry_count == 2'd3, 3'b010};
     end else begin
       alloc_write.data.mask_count = 2'd0;
       alloc_write.data.carry_count = 2'd0;

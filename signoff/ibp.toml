@@ -32,3 +32,55 @@ reason = "scan flip-flops are swapped in and stitched after placement; the RTL t
 patch = "tests/faults/fill_valid_no_reset.patch"
 command = "tests/reset_x/run.sh"
 says = "RESET-X FAIL"
+
+# ports that the locked budgets leave out
+# dec_ready is the east edge's one input, with the decode budget of 560 ps
+[[timing.port]]
+name = "dec_ready"
+modes = ["func"]
+input_ns = [0.0, 0.690]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# fetch_ready leaves on the west edge with the redirect budget of 625 ps
+[[timing.port]]
+name = "fetch_ready"
+modes = ["func"]
+output_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# clocks and asynchronous resets carry only a driver
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx2_ASAP7_75t_L"
+
+# scan shift: every port has 5 ns each way of the 10 ns cycle
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# scan ports carry no data in func and are held to half a core cycle so that every chain end stays timed
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10

@@ -1,0 +1,83 @@
+NUM_CORES ?= 4
+PYTHON ?= python3
+BUILD ?= build/ibp
+FLOW_BUILD ?= build/flow
+RTL_FILES ?= $(shell $(PYTHON) scripts/rtl_files.py)
+
+ROOT := $(CURDIR)
+TECH := $(BUILD)/tech
+STAMP := scripts/stamp.sh
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+STAGE_ENV := BUILD=$(BUILD) TECH_DIR=$(TECH) NUM_CORES=$(NUM_CORES)
+SDC := constraints/ibp_func.sdc constraints/ibp_shift.sdc constraints/ibp_common.sdc
+STAGE_COMMON := flow/common.tcl flow/settings.tcl $(TECH)/tech.tcl $(TECH)/rc.tcl $(SDC)
+stage = $(STAGE_ENV) $(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
+
+.PHONY: all tech synth floorplan global_place place ci ci-function ci-layout clean FORCE
+all: place
+tech: $(TECH)/tech.tcl
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/floorplan.odb
+global_place: $(BUILD)/3_1_global_place.odb
+place: $(BUILD)/place.odb
+
+# technology set-up
+$(BUILD)/.tech.hash: FORCE
+	@$(STAMP) $@ flow/tech_setup.tcl
+$(TECH)/tech.tcl $(TECH)/tech.mk $(TECH)/rc.tcl: $(BUILD)/.tech.hash
+	TECH_DIR=$(TECH) $(OPENROAD) flow/tech_setup.tcl > $(BUILD)/tech_setup.log 2>&1 || (tail -20 $(BUILD)/tech_setup.log; exit 1)
+
+# synthesis, ORFS through yosys
+-include $(TECH)/tech.mk
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(ROOT)/constraints/ibp_func.sdc \
+	DONT_USE_CELLS="$(TECH_DONT_USE)"
+ORFS_RESULTS := $(FLOW_BUILD)/results/asap7/ibp/base
+
+$(BUILD)/.synth.hash: $(TECH)/tech.mk FORCE
+	@$(STAMP) $@ $(RTL_FILES) flow/config.mk $(TECH)/tech.mk
+$(BUILD)/1_synth.v: $(BUILD)/.synth.hash
+	cd $(FLOW_HOME) && $(ORFS) clean_synth > /dev/null
+	cd $(FLOW_HOME) && $(ORFS) $(ROOT)/$(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(FLOW_BUILD)/reports/asap7/ibp/base/synth_stat.txt $(BUILD)/synth_stat.txt
+
+# floorplan, scan swap and power grid
+$(BUILD)/.floorplan.hash: $(BUILD)/1_synth.v $(TECH)/tech.tcl FORCE
+	@$(STAMP) $@ $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(STAGE_COMMON)
+$(BUILD)/floorplan.odb: $(BUILD)/.floorplan.hash
+	$(call stage,floorplan)
+	$(call stage,scan)
+	$(call stage,pdn)
+	cp $(BUILD)/2_3_pdn.odb $@
+
+# global placement and chain stitching
+$(BUILD)/.global_place.hash: $(BUILD)/floorplan.odb FORCE
+	@$(STAMP) $@ $(BUILD)/floorplan.odb flow/global_place.tcl $(STAGE_COMMON)
+$(BUILD)/3_1_global_place.odb: $(BUILD)/.global_place.hash
+	$(call stage,global_place)
+
+# repair and detailed placement
+$(BUILD)/.place.hash: $(BUILD)/3_1_global_place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/3_1_global_place.odb flow/detail_place.tcl $(STAGE_COMMON)
+$(BUILD)/place.odb: $(BUILD)/.place.hash
+	$(call stage,detail_place)
+	cp $(BUILD)/3_2_detail_place.odb $@
+
+# checks run on every landing: the bench with its mutants, and the flow through global placement held to its
+# constraints, taps, floorplan and scan targets
+SIGNOFF_JOBS ?= 6
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
+	signoff run signoff/ibp.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	tests/reset_x/run.sh
+
+ci-layout: $(BUILD)/3_1_global_place.odb
+	signoff run signoff/ibp.toml --early $(BUILD)/3_1_global_place.odb --out build/signoff/early
+	$(STAGE_ENV) ODB=$(BUILD)/3_1_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD) $(FLOW_BUILD)

@@ -1,0 +1,44 @@
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the SRAM macro has a typical view only, so it gets twice the derate of the cells
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+source /opt/signoff/sdc.tcl
+set outside_clk [at_mean_arrival clk]
+set outside_pclk [at_mean_arrival pclk]
+
+# resets
+set_input_delay {*}$outside_clk 0 [get_ports rst_n]
+set_input_delay {*}$outside_pclk 0 [get_ports presetn]
+# rst_n and presetn are asynchronous and enter reset synchronisers (every register in shift, through the bypass);
+# one core cycle bounds their skew across the die
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# presetn also clears the APB outputs directly; that path keeps the 4 ns APB output budget of the pclk cycle
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# asynchronous reset inputs have no hold relation to either clock
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# clk and pclk are asynchronous; every crossing meets a two-flop synchroniser or data held stable by the handshake, bounded to one core cycle
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# as above, in the other direction
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# crossings have no hold relation between the asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# as above, in the other direction
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

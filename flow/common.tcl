@@ -1,0 +1,310 @@
+set build $::env(BUILD)
+set flow_dir [file dirname [file normalize [info script]]]
+set root [file dirname $flow_dir]
+source $::env(TECH_DIR)/tech.tcl
+source $flow_dir/settings.tcl
+
+proc read_libraries {} {
+  source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+  foreach lib $::tech(libs_slow) {
+    read_liberty $lib
+  }
+}
+
+proc load_stage {odb} {
+  read_libraries
+  read_db $::build/$odb
+}
+
+# any get_* in the SDC that matches nothing stops the stage
+proc read_constraints {mode} {
+  set commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach command $commands {
+    rename ::$command ::loose_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set found [::loose_COMMAND {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "COMMAND $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set code [catch {read_sdc $::root/constraints/ibp_$mode.sdc} message]
+  foreach command $commands {
+    rename ::$command {}
+    rename ::loose_$command ::$command
+  }
+  if {$code} {
+    error "constraints for $mode: $message"
+  }
+  source $::env(TECH_DIR)/rc.tcl
+  set cells {}
+  foreach name $::tech(dont_use) {
+    lappend cells {*}[get_lib_cells -quiet */$name]
+  }
+  set_dont_use $cells
+}
+
+proc check_constrained {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
+  set report [sta::redirect_string_end]
+  if {[string trim $report] ne ""} {
+    puts $report
+    error "timing set-up is not clean"
+  }
+}
+
+proc macros {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [macros] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      error "macro $name is not fixed"
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+      error "macro $name has orientation [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      error "macro $name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name $box
+  }
+}
+
+proc check_supply {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are unconnected"
+  }
+}
+
+# flip-flops of the synchroniser wrappers; synthesis names a wrapper's last stage after its output (u_ack_sync/q)
+proc is_synchroniser {name} {
+  return [expr {[string match *u_sync* $name] || [string match *sync_* $name] || [string match *_sync/* $name]}]
+}
+
+# DFFHQNx1..x3 become SDFHx1..x3 of the same Vt
+proc scan_master {name} {
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive vt]} {
+    return SDFHx${drive}_ASAP7_75t_$vt
+  }
+  return ""
+}
+
+proc finish_stage {odb} {
+  global_connect
+  check_supply
+  check_macros
+  write_db $::build/$odb
+}
+
+proc report_stage {name} {
+  report_worst_slack -max
+  report_tns
+  report_design_area
+  report_checks -path_delay max -group_path_count 10 -format end
+  puts "stage $name done"
+}
+
+# clock port behind a register's clock pin, through clock gates, buffers and inverters
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc output_net {inst name} {
+  set iterm [$inst findITerm $name]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_$name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# chains by clock domain; with by_location the flops of a domain are cut into chains along a snake over the die
+proc stitch_chains {by_location} {
+  global scan
+  set block [ord::get_db_block]
+  set domains [dict create clk {} pclk {}]
+  foreach inst [scan_flops] {
+    set port [clock_port [$inst findITerm CLK]]
+    if {![dict exists $domains $port]} {
+      error "scan flop [$inst getName] is clocked from '$port'"
+    }
+    dict lappend domains $port $inst
+  }
+  set chain 0
+  set band [expr {20 * [$block getDbUnitsPerMicron]}]
+  foreach domain {clk pclk} {
+    set flops [dict get $domains $domain]
+    set count $scan(${domain}_chains)
+    if {$by_location} {
+      set keyed {}
+      foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set column [expr {$x / $band}]
+        set key [expr {$column % 2 ? -$y : $y}]
+        lappend keyed [list $column $key $inst]
+      }
+      set flops {}
+      foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend flops [lindex $item 2]
+      }
+    } else {
+      set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
+    }
+    set length [expr {int(ceil([llength $flops] / double($count)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      set members [lrange $flops [expr {$i * $length}] [expr {($i + 1) * $length - 1}]]
+      if {![llength $members]} {
+        error "scan chain $chain on $domain is empty"
+      }
+      set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+      foreach inst $members {
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+          $si disconnect
+        }
+        $si connect $previous
+        set previous [output_net $inst QN]
+      }
+      set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+      set driver [$out_net getFirstOutput]
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set input [[$driver getInst] findITerm A]
+        $input disconnect
+        $input connect $previous
+      } else {
+        if {$driver ne "NULL"} {
+          $driver disconnect
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::tech(hold_buffers) 0]] scan_out_buffer_$chain]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $out_net
+      }
+      puts "scan chain $chain on $domain: [llength $members] flops"
+      incr chain
+    }
+  }
+}
+
+# cells, taps and macros over the core; fill and decap are not counted
+proc report_utilisation {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+  }
+  set core [$block getCoreArea]
+  set utilisation [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+  puts [format "utilisation %.1f%% (%.0f um2 of %.0f um2)" $utilisation [expr {$area / $dbu / $dbu}] [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]]
+  return $utilisation
+}
+
+proc report_vt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "SLVT %d of %d cells (%.1f%%, cap %.0f%%)" $slvt $cells [expr {100.0 * $slvt / max(1, $cells)}] [expr {100 * $::tech(slvt_cap)}]]
+  if {$slvt > $::tech(slvt_cap) * $cells} {
+    error "SLVT share is over the cap"
+  }
+}
+
+# worst setup paths over every group
+proc report_worst_paths {count} {
+  set paths [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+  set rows {}
+  foreach path_end $paths {
+    set path [$path_end path]
+    set start [[$path start_path] pin]
+    lappend rows [list [sta::time_sta_ui [$path_end slack]] [get_full_name $start] [get_full_name [$path_end pin]]]
+  }
+  puts [format "%9s  %-50s %s" slack startpoint endpoint]
+  foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]] {
+    lassign $row slack start end
+    puts [format "%9.1f  %-50s %s" $slack $start $end]
+  }
+}

@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage floorplan.odb
+read_constraints func
+check_constrained
+
+global_placement -timing_driven -routability_driven -density $place(density)
+
+# restitch each domain's chains along the placement
+stitch_chains 1
+
+estimate_parasitics -placement
+check_constrained
+report_stage global_place
+finish_stage 3_1_global_place.odb

@@ -317,3 +317,71 @@ Scan
 Each domain has its own chains, 15 on ``clk`` and one on ``pclk``, with no chain crossing domains and none ending on a
 synchroniser's first stage. Scan flip-flops replace the plain ones after synthesis, and the chains are stitched by location
 after global placement.
+
+Size
+----
+
+With LANES at 32 the first synthesis (run ``trial-1`` in ``runs/``) gave 64,862 cells and 8,504 flip-flops, against the
+planned 50,000 and 9,500, and the planned size is corrected to that count. Steering takes 28,939 cells, most of them in the
+four slot windows, and the verifier 23,730, most of them in the stage-0 byte classification that all 46 lanes read. The
+standard-cell area is 7,760 um2 with plain flip-flops and 8,380 um2 with scan flip-flops, and the macros take 3,371 um2.
+LANES at 16 is not built: it would pace acceptance to one block in two cycles and put waiting blocks at seven cycles, which
+the rate and latency targets do not allow.
+
+Floorplan
+---------
+
+The outline is a 1.5 to 1 rectangle sized for 46% starting utilisation, counted on the placed design before the clock tree
+with scan flip-flops, taps and macros over the core. From the synthesised area with the scan swap (8,380 um2), the macros
+(3,371 um2) and about 2,860 taps, the core is 196.8 um by 131.2 um (25,830 um2), and ``trial-1`` placed at 46.1%. Data flows
+from west to east.
+
+- The twelve macros form a block of four columns and three rows at the centre, 63.4 um by 104.9 um. Columns face in pairs, MY
+  on the left and R0 on the right, so each pair's pins (all on the macro's left edge, on M4) face a shared channel of 14 um
+  for the read select, the write drivers and the macros' hold buffers. The two pairs stand back to back. No macro is
+  rotated by 90 degrees. Each macro has a 1 um hard halo.
+- The west region holds the fetch port registers, the index and folding logic, the redirect register and the verifier.
+- Steering takes the east region, with the output registers at the east edge, and the prediction registers and the retrain
+  control sit between it and the macro block.
+- The fill pins lie over the steering region, bit for bit at the same x on the north and south edges on M5, so each fill
+  wire runs straight down. Stage 1 is placed along the north edge and stage 2 along the south edge.
+- APB, resets and the scan ports sit at the south-west, and ``clk`` enters at the middle of the south edge.
+
+Signal routing uses M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, and M8 and M9 straps on a
+21.6 um pitch that are the block's supply pins. The macros' M4 supply pins are joined by the M5 straps.
+
+Timing budgets
+--------------
+
+A port budget is the part of the cycle that the block may use between the port and its first or last register, so the SDC's
+external delay is the period less the budget, counted from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - External delay
+   * - ``fetch_*`` inputs, ``dec_ready``
+     - 560 ps
+     - 690 ps
+   * - ``fetch_ready``, ``redirect_*``
+     - 625 ps
+     - 625 ps
+   * - ``dec_*`` outputs
+     - 560 ps
+     - 690 ps
+   * - ``fill_in_*``, ``fill_out_*``
+     - 500 ps
+     - 750 ps
+   * - ``apb_*``
+     - 4 ns
+     - 6 ns
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 5 ns
+     - 5 ns
+
+Every budgeted port meets a register near its pin, through at most a gate or two of logic (the flush into the redirect
+register, the raw reset into the handshake outputs, ``dec_ready`` into the output stage). Ports are driven by
+``BUFx2_ASAP7_75t_L`` and loaded with 10 fF. Each stage from placement through route carries a setup margin on top of the
+40 ps uncertainty, 80 ps at placement, removed step by step so that route closes on the sign-off figure.

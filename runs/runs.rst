@@ -1,0 +1,31 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
+sign-off uncertainty, in ps. Placement slack uses ideal clocks and placement estimates. The record of each run is named in the
+last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 10 10 10 10 8 12 16
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - trial-1
+     - 4bd0d0e
+     - detailed placement
+     - +107
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 11,914 with macros
+     - ``trial-1.rst``

@@ -65,8 +65,8 @@ $(BUILD)/place.odb: $(BUILD)/.place.hash
 	$(call stage,detail_place)
 	cp $(BUILD)/3_2_detail_place.odb $@
 
-# checks run on every landing: the bench with its mutants, and the flow through global placement held to its
-# constraints, taps, floorplan and scan targets
+# checks run on every landing: the bench with its mutants, and the flow through placement held to its constraints,
+# taps, floorplan and scan targets
 SIGNOFF_JOBS ?= 6
 ci:
 	$(MAKE) -j2 ci-function ci-layout
@@ -75,9 +75,10 @@ ci-function:
 	signoff run signoff/ibp.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 	tests/reset_x/run.sh
 
-ci-layout: $(BUILD)/3_1_global_place.odb
-	signoff run signoff/ibp.toml --early $(BUILD)/3_1_global_place.odb --out build/signoff/early
-	$(STAGE_ENV) ODB=$(BUILD)/3_1_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+# the keep-outs are judged on the legal placement, since global placement may leave cells in a halo
+ci-layout: $(BUILD)/place.odb
+	signoff run signoff/ibp.toml --early $(BUILD)/place.odb --out build/signoff/early
+	$(STAGE_ENV) ODB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD) $(FLOW_BUILD)

@@ -29,3 +29,13 @@ last column.
      - not routed
      - 11,914 with macros
      - ``trial-1.rst``
+   * - trial-2
+     - 4b96a81
+     - detailed placement
+     - +105
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 11,918 with macros
+     - ``trial-2.rst``

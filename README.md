@@ -42,5 +42,5 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/ibp.toml --only lock,design,bench,mutants`, the flow through global placement, `signoff run
+It runs `signoff run signoff/ibp.toml --only lock,design,bench,mutants`, the flow through placement, `signoff run
 --early` on the placed database, and the floorplan and scan check. `make place` builds through detailed placement.

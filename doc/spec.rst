@@ -171,7 +171,9 @@ The 64-bit history is folded by exclusive-or into 10 and 12 bits:
      - ``addr[14:5] ^ addr[24:15] ^ fold10``. Bank ``index[9:7]``, row ``index[6:0]``.
    * - Tagged tag
      - ``addr[26:15] ^ {fold12[10:0], fold12[11]}``. The odd rotation keeps a one-bit difference in the address and a
-       one-bit difference in the history from colliding in both index and tag.
+       one-bit difference in the history from colliding in both index and tag. The two folds of one history are not
+       independent (together they span 20 of their 22 bits), so two histories that meet on one index share the tag once
+       in 1,024 rather than once in 4,096.
    * - Base index
      - ``addr[13:5]``. Bank ``index[8:7]``, row ``index[6:0]``.
    * - Base tag

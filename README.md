@@ -4,37 +4,48 @@
 to decode. It sits between the branch predictor and decode in each core's front end, runs at 800 MHz on ASAP7 and holds
 twelve 128x64 two-port SRAM macros. A length-decode verifier checks every block behind the prediction, and a used prediction
 that it contradicts redirects fetch. The block also carries the L2 fill bus through two register stages. The design is
-specified in `doc/spec.rst` and its ports in `doc/interface.rst`.
+specified in `doc/spec.rst`, its ports in `doc/interface.rst`, and its use in `doc/integration.rst`.
 
-Layout picture: not yet drawn (the first placed database comes with the trial netlist).
+![Placed design, run trial-1](runs/trial-1-place.png)
+
+The picture shows the placed design of run `trial-1`: the macro block at the centre, the verifier to the west, steering to
+the east and the two fill stages along the north and south edges.
 
 ## Targets and results
 
-Figures come from commit `(see below)` unless a row names another run.
+The design is not signed off. It has been synthesised and placed at full size, and the clock tree, routing and the full
+`signoff run` are open. Figures come from the RTL of commit `4b96a81` (run `trial-2`) unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, trained stream, decode ready | `rate_pct` 100 | 100 | bench `test=workload` |
-| Core clock | 1.25 ns at SS, 0.63 V, 100 C | not yet placed | |
-| APB clock | 10 ns | not yet placed | |
-| First slots after acceptance | 6 cycles (4 with a used prediction) | bench assertion | every bench run |
-| Redirect after acceptance | 8 cycles | 5, bench assertion | `test=mismatch` |
-| Synthesised cells | 100,000 (about 50,000 planned) | not yet synthesised | |
-| Starting utilisation | 46% | not yet placed | |
-| SLVT share | at most 28% of cells | not yet placed | |
-| Static IR drop | 3% per rail | not yet routed | |
+| Sustained rate, trained stream, decode ready | `rate_pct` 100 | 100 (and on bench seeds 1 to 100) | bench `test=workload` |
+| First slots after acceptance | 6 cycles, 4 with a used prediction | asserted on every block | every bench run |
+| Redirect after acceptance | 8 cycles | 5, asserted | `test=mismatch` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | +105 ps at placement, ideal clocks | `trial-2` |
+| Synthesised cells | 150,000 (1.5 times the lock's 100,000) | 64,908 | `trial-2` |
+| Starting utilisation | 46% | 46.1% | `trial-2` |
+| Outline | 1.5 to 1 | 196.83 x 131.22 um core | `trial-2` |
+| SLVT share | at most 28% of cells | 10.4% | `trial-2` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` |
+| Line coverage | 90% | 99.2% | `signoff --only coverage` |
+| Hold, routing, DRC, LVS, IR drop, power | as locked | not yet run | |
 
 ## Status
 
+Closed: the specification, the reference model, the whole RTL at full size with LANES at 32, the self-checking bench with
+twelve runs, constraints by mode, and the flow through detailed placement, which meets the clock at the slow corner.
+
 Open:
 
-- Physical implementation beyond placement (clock tree, routing, GDS) and every sign-off check after `bench`.
-- The items listed in `signoff/pending`.
+- Clock tree, routing, GDS and the full `signoff run` in both modes.
+- The scan shift simulation through every chain, the RC correlation and the stage-margin result.
+- RTL freeze, and with it coverage in CI and the hand-off views.
+- LANES at 16 is not built.
 
 ## Tools
 
-The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
-platform, OpenROAD, Yosys with `read_slang`, Verilator 5 and Icarus Verilog. Nothing else is installed.
+The project needs the machine's `signoff` command, which is its sign-off, OpenROAD-flow-scripts in `$FLOW_HOME` with the
+ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5 and Icarus Verilog. Nothing else is installed.
 
 ## Use
 
@@ -42,5 +53,6 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/ibp.toml --only lock,design,bench,mutants`, the flow through placement, `signoff run
---early` on the placed database, and the floorplan and scan check. `make place` builds through detailed placement.
+It runs `signoff run signoff/ibp.toml --only lock,design,bench,mutants` and the four-state reset simulation beside the flow
+through detailed placement, then `signoff run --early` on the placed database and the floorplan and scan check
+(`scripts/check_floorplan.tcl`). `make place` builds through detailed placement, with results in `build/ibp/`.

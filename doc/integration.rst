@@ -41,8 +41,10 @@ Scan
 
 The block has 16 scan chains: chains 0 to 14 on ``clk`` and chain 15 on ``pclk``. In shift mode ``scan_en`` and
 ``scan_mode`` are 1, both clocks run at 10 ns, and ``scan_in`` and ``scan_out`` have 5 ns each way. ``scan_mode`` bypasses
-the reset synchronisers, so the resets are controlled from their pins during test. The chains are stitched by placement,
-and their order, length and polarity (ASAP7's scan flip-flop has an inverting output) are written by the flow.
+the reset synchronisers, so the resets are controlled from their pins during test. The chains are stitched by placement.
+Their order, length and polarity are traced from the database by ``tests/scan/write_scan.tcl``. ASAP7's scan flip-flop has
+only an inverting output, so a chain of odd length inverts, and every chain of run ``trial-2`` does (14 of 561 flip-flops,
+one of 555 and one of 85).
 
 Power
 -----

@@ -372,5 +372,5 @@ seen the request low.
 ``presetn`` alone resets the APB side. The ``clk`` side keeps predicting with its registers unchanged.
 
 In scan shift mode (``scan_mode`` = 1, ``scan_en`` = 1) both clocks run at 10 ns, the reset synchronisers are bypassed and the
-chains shift one bit per cycle from ``scan_in[c]`` to ``scan_out[c]``. Chain polarity and length are given by the scan
-description that the flow writes.
+chains shift one bit per cycle from ``scan_in[c]`` to ``scan_out[c]``. Each chain's order, length and polarity are traced
+from the placed database by ``tests/scan/write_scan.tcl``, which writes them to the chain description.

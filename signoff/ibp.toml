@@ -84,3 +84,11 @@ input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# the scan shift simulation catches a chain whose scan input is crossed into another chain
+[[fault]]
+name = "scan_si_cross"
+build = "FAULT_IN=build/ibp/place.odb FAULT_OUT=build/ibp/place.odb openroad -no_init -no_splash -threads 4 -exit tests/faults/scan_si_cross.tcl"
+command = "tests/scan/run.sh"
+says = "SCAN FAIL"
+needs = ["build/ibp/place.odb"]

@@ -13,7 +13,7 @@ SDC := constraints/ibp_func.sdc constraints/ibp_shift.sdc constraints/ibp_common
 STAGE_COMMON := flow/common.tcl flow/settings.tcl $(TECH)/tech.tcl $(TECH)/rc.tcl $(SDC)
 stage = $(STAGE_ENV) $(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
 
-.PHONY: all tech synth floorplan global_place place scan-test ci ci-function ci-layout clean FORCE
+.PHONY: all tech synth floorplan global_place place scan-test vt-check ci ci-function ci-layout clean FORCE
 all: place
 tech: $(TECH)/tech.tcl
 synth: $(BUILD)/1_synth.v
@@ -68,6 +68,10 @@ $(BUILD)/place.odb: $(BUILD)/.place.hash
 # scan shift through every chain, on the placed database
 scan-test: $(BUILD)/place.odb
 	SCAN_ODB=$(BUILD)/place.odb tests/scan/run.sh
+
+# SLVT share of the cells, on the placed database
+vt-check: $(BUILD)/place.odb
+	ODB=$(BUILD)/place.odb TECH_DIR=$(TECH) $(OPENROAD) scripts/check_vt.tcl
 
 # checks run on every landing: the bench with its mutants, and the flow through placement held to its constraints,
 # taps, floorplan and scan targets

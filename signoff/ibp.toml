@@ -92,3 +92,11 @@ build = "FAULT_IN=build/ibp/place.odb FAULT_OUT=build/ibp/place.odb openroad -no
 command = "tests/scan/run.sh"
 says = "SCAN FAIL"
 needs = ["build/ibp/place.odb"]
+
+# the SLVT share check catches a database whose cells were all swapped to SLVT
+[[fault]]
+name = "vt_all_slvt"
+build = "FAULT_IN=build/ibp/place.odb FAULT_OUT=build/ibp/place.odb openroad -no_init -no_splash -exit tests/faults/vt_all_slvt.tcl"
+command = "ODB=build/ibp/place.odb TECH_DIR=build/ibp/tech openroad -no_init -no_splash -exit scripts/check_vt.tcl"
+says = "FAIL SLVT"
+needs = ["build/ibp/place.odb"]

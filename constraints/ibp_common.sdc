@@ -24,7 +24,10 @@ set outside_clk [at_mean_arrival clk]
 set outside_pclk [at_mean_arrival pclk]
 
 # resets
-# rst_n and presetn carry no input delay, because they are asynchronous to both clocks and their paths start at the pin
+# rst_n and presetn are asynchronous, so their delay counts from the ideal edge rather than the mean arrival at the
+# registers, and their paths are bounded by the maximum delay below alone
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 # rst_n and presetn are asynchronous and enter reset synchronisers (every register in shift, through the bypass);
 # one core cycle bounds their skew across the die
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]

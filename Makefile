@@ -88,5 +88,8 @@ ci-layout: $(BUILD)/place.odb
 	signoff run signoff/ibp.toml --early $(BUILD)/place.odb --out build/signoff/early
 	$(STAGE_ENV) ODB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# clock tree, routing, final database and GDS
+include flow/backend.mk
+
 clean:
 	rm -rf $(BUILD) $(FLOW_BUILD)

@@ -100,3 +100,10 @@ build = "FAULT_IN=build/ibp/place.odb FAULT_OUT=build/ibp/place.odb openroad -no
 command = "ODB=build/ibp/place.odb TECH_DIR=build/ibp/tech openroad -no_init -no_splash -exit scripts/check_vt.tcl"
 says = "FAIL SLVT"
 needs = ["build/ibp/place.odb"]
+
+# the completer starts a transfer in the setup phase and answers no earlier than its fourth pclk cycle, which is always in
+# the access phase, so penable carries nothing that the completer needs
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "transfers start on psel; the answer always falls in the access phase"

@@ -1,0 +1,46 @@
+.PHONY: cts route final gds
+cts: $(BUILD)/4_1_cts.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+# each stage's summary line, with its run time, replaces the stage's earlier line in summary.txt
+timed_stage = start=$$(date +%s); $(call stage,$(1)); \
+	sed -i '/^summary $(1):/d' $(BUILD)/summary.txt 2>/dev/null; \
+	grep '^summary $(1):' $(BUILD)/$(1).log | sed "s/$$/, run time $$(( $$(date +%s) - start )) s/" >> $(BUILD)/summary.txt
+
+# clock tree, with timing repair at SS and FF
+$(BUILD)/.cts.hash: $(BUILD)/place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/place.odb flow/cts.tcl $(STAGE_COMMON)
+$(BUILD)/4_1_cts.odb: $(BUILD)/.cts.hash
+	$(call timed_stage,cts)
+
+# global and detailed routing
+$(BUILD)/.global_route.hash: $(BUILD)/4_1_cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/4_1_cts.odb flow/global_route.tcl $(STAGE_COMMON)
+$(BUILD)/5_1_grt.odb: $(BUILD)/.global_route.hash
+	$(call timed_stage,global_route)
+
+$(BUILD)/.detail_route.hash: $(BUILD)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_1_grt.odb flow/detail_route.tcl $(STAGE_COMMON)
+$(BUILD)/5_2_route.odb: $(BUILD)/.detail_route.hash
+	$(call timed_stage,detail_route)
+
+# filler, final database, DEF and netlist
+$(BUILD)/.finish.hash: $(BUILD)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_2_route.odb flow/finish.tcl $(STAGE_COMMON)
+$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/.finish.hash
+	$(call timed_stage,finish)
+
+# GDS from the final DEF; the .lyt names its LEFs relative to the DEF's folder, or the vias are lost
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.def
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=ibp -rd in_def=$(BUILD)/final.def \
+		-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }

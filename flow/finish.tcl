@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_db $build/5_2_route.odb
+
+# plain filler only: decap placed after routing can break spacing to the wires
+set fillers {}
+foreach name $::tech(fillers) {
+  if {[string match FILLER* $name] && [string match *_L $name]} {
+    lappend fillers $name
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+
+finish_stage final.odb
+write_def $build/final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/final.v
+
+set core [[ord::get_db_block] getCoreArea]
+puts [format "summary final: area %.0f um2, core %.0f um2, fill %s" [expr {[rsz::design_area] * 1e12}] \
+  [expr {[$core dx] * double([$core dy]) / 1e6}] [join $fillers " "]]

@@ -39,3 +39,13 @@ last column.
      - not routed
      - 11,918 with macros
      - ``trial-2.rst``
+   * - cts-1
+     - 4bd0d0e
+     - clock tree
+     - -47 (reset paths)
+     - -264
+     - +17 SS, +9 FF
+     - not routed
+     - not routed
+     - 13,165
+     - ``cts-1.rst``

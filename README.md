@@ -28,18 +28,25 @@ The design is not signed off. It has been synthesised and placed at full size, a
 | SLVT share | at most 28% of cells | 10.4% | `trial-2` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` |
 | Line coverage | 90% | 99.2% | `signoff --only coverage` |
-| Hold, routing, DRC, LVS, IR drop, power | as locked | not yet run | |
+| Hold at SS and FF | 8 ps uncertainty | +17 and +9 ps after the tree, before routing | `cts-1` |
+| Routing, DRC, LVS, IR drop, power | as locked | not yet run | |
 
 ## Status
 
 Closed: the specification, the reference model, the whole RTL at full size with LANES at 32, the self-checking bench with
-twelve runs, constraints by mode, and the flow through detailed placement, which meets the clock at the slow corner.
+twelve runs, constraints by mode, and the flow through detailed placement, which meets the clock at the slow corner. The 16
+scan chains are stitched by placement and shift correctly (`make scan-test`), and the SLVT share is checked
+(`make vt-check`).
 
 Open:
 
-- Clock tree, routing, GDS and the full `signoff run` in both modes.
-- The scan shift simulation through every chain, the RC correlation and the stage-margin result.
-- RTL freeze, and with it coverage in CI and the hand-off views.
+- The clock tree stage has run once (run `cts-1`). Global route, detailed route, the finish stage and the GDS rule are
+  written and have not run through, so nothing after the tree is measured.
+- The full `signoff run` in both modes has not been run, so there is no `signoff/pending` list yet, and the RC correlation
+  and stage-margin results are not measured.
+- `scan_en` needs a buffer tree, the hold repair after the tree adds far too many buffers, and clock slew misses the kit's
+  60 ps at a few pins (run `cts-1`).
+- RTL freeze, and with it coverage in CI (99.2% of lines today) and the hand-off views.
 - LANES at 16 is not built.
 
 ## Tools

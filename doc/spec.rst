@@ -1200,4 +1200,28 @@ external delay is the period less the budget, counted from the mean clock arriva
 Every budgeted port meets a register near its pin, through at most a gate or two of logic (the flush into the redirect
 register, the raw reset into the handshake outputs, ``dec_ready`` into the output stage). Ports are driven by
 ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF. Each stage from placement through route carries a setup margin on top of the
-40 ps uncertainty, 80 ps at placement, removed step by step so that route closes on the sign-off figure.
+40 ps uncertainty, removed step by step so that route closes on the sign-off figure. The margins cover what each later step
+costs: the clock tree's skew and the move from ideal to propagated clocks after placement, the hold buffers and routing
+detours after the tree, and the step from estimated to extracted wires after global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup margin
+     - Hold margin
+   * - Placement
+     - 80 ps
+     - none (ideal clocks)
+   * - Clock tree
+     - 50 ps
+     - 5 ps
+   * - Global route
+     - 25 ps
+     - 5 ps
+   * - Detailed route
+     - none (sign-off figure)
+     - none
+
+The result required at the end is that the extracted slow-corner WNS after route is no worse than the post-tree WNS less the
+tree's margin, and no more than 40 ps better.

@@ -134,9 +134,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 20 -format end
 
-set cts_setup_margin 50
-set cts_hold_margin 15
-repair_timing -setup -hold -setup_margin $cts_setup_margin -hold_margin $cts_hold_margin \
+repair_timing -setup -hold -setup_margin $cts(setup_margin) -hold_margin $cts(hold_margin) \
   -max_utilization $place(max_utilisation) -repair_tns 100
 detailed_placement
 optimize_mirroring

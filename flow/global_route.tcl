@@ -35,10 +35,8 @@ global_route -congestion_iterations 50 -congestion_report_file $build/5_1_conges
 
 # repair against global-route parasitics with this stage's margins
 estimate_parasitics -global_routing
-set route_setup_margin 25
-set route_hold_margin 15
 repair_design -max_utilization $place(max_utilisation)
-repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
+repair_timing -setup -hold -setup_margin $grt(setup_margin) -hold_margin $grt(hold_margin) \
   -max_utilization $place(max_utilisation) -repair_tns 100
 global_route -start_incremental
 detailed_placement

@@ -22,6 +22,14 @@ set place(density) 0.62
 set place(setup_margin) 80
 set place(max_utilisation) 70
 
+# clock tree; the hold margin sits on top of the 8 ps uncertainty, and 15 ps cost over 13,000 hold buffers in cts-1
+set cts(setup_margin) 50
+set cts(hold_margin) 5
+
+# global route
+set grt(setup_margin) 25
+set grt(hold_margin) 5
+
 # routing layers; M8 and M9 carry only the supply straps
 set route(max_layer) M7
 set pdn(pin_layers) {M8 M9}

@@ -13,7 +13,7 @@ SDC := constraints/ibp_func.sdc constraints/ibp_shift.sdc constraints/ibp_common
 STAGE_COMMON := flow/common.tcl flow/settings.tcl $(TECH)/tech.tcl $(TECH)/rc.tcl $(SDC)
 stage = $(STAGE_ENV) $(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
 
-.PHONY: all tech synth floorplan global_place place scan-test vt-check ci ci-function ci-layout clean FORCE
+.PHONY: all tech synth floorplan global_place place scan-test vt-check rc-check margin-check signoff ci ci-function ci-layout clean FORCE
 all: place
 tech: $(TECH)/tech.tcl
 synth: $(BUILD)/1_synth.v
@@ -72,6 +72,25 @@ scan-test: $(BUILD)/place.odb
 # SLVT share of the cells, on the placed database
 vt-check: $(BUILD)/place.odb
 	ODB=$(BUILD)/place.odb TECH_DIR=$(TECH) $(OPENROAD) scripts/check_vt.tcl
+
+# global-route estimate against extracted delay, and the route's WNS against the tree's with its margin
+rc-check:
+	$(PYTHON) scripts/rc_correlation.py $(BUILD)
+
+margin-check:
+	$(PYTHON) scripts/stage_margin.py $(BUILD)
+
+# the whole sign-off from a clean checkout: the command, then the project's own checks, each run even when another fails
+signoff: $(BUILD)/final.gds
+	status=0; \
+	signoff run signoff/ibp.toml --out build/signoff/ibp || status=1; \
+	tests/reset_x/run.sh || status=1; \
+	SCAN_ODB=$(BUILD)/final.odb tests/scan/run.sh || status=1; \
+	ODB=$(BUILD)/final.odb TECH_DIR=$(TECH) $(OPENROAD) scripts/check_vt.tcl || status=1; \
+	$(STAGE_ENV) ODB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(PYTHON) scripts/rc_correlation.py $(BUILD) || status=1; \
+	$(PYTHON) scripts/stage_margin.py $(BUILD) || status=1; \
+	exit $$status
 
 # checks run on every landing: the bench with its mutants, and the flow through placement held to its constraints,
 # taps, floorplan and scan targets

@@ -62,4 +62,16 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/ibp.toml --only lock,design,bench,mutants` and the four-state reset simulation beside the flow
 through detailed placement, then `signoff run --early` on the placed database and the floorplan and scan check
-(`scripts/check_floorplan.tcl`). `make place` builds through detailed placement, with results in `build/ibp/`.
+(`scripts/check_floorplan.tcl`). A run from a fresh clone takes about 25 minutes on this machine (run `trial-2` and the dry
+run of commit adbe872).
+
+Other targets, with results in `build/ibp/`:
+
+| Target | What it does |
+|---|---|
+| `make place` | synthesis, floorplan, scan swap, power grid, global placement with chain stitching, detailed placement |
+| `make cts`, `make route`, `make final`, `make gds` | the clock tree, global and detailed routing, fill and final database, GDS |
+| `make scan-test` | the scan shift simulation through every chain |
+| `make vt-check` | the SLVT share |
+| `make rc-check`, `make margin-check` | the RC correlation and the stage-margin result, after routing |
+| `make signoff` | everything to GDS, then `signoff run` and every check of the project's own |

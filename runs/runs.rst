@@ -49,3 +49,13 @@ last column.
      - not routed
      - 13,165
      - ``cts-1.rst``
+   * - cts-2
+     - 4b96a81
+     - clock tree
+     - +66
+     - 0
+     - +13 SS, -18 FF
+     - not routed
+     - not routed
+     - 12,714
+     - ``cts-2.rst``

@@ -10,6 +10,7 @@ COUNT = 500
 
 def read_arrivals(path):
     arrivals = {}
+    slacks = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.strip()
@@ -20,9 +21,10 @@ def read_arrivals(path):
                 sys.exit(f"FAIL rc_correlation: {path}:{number} is not 'endpoint arrival required slack': {line}")
             try:
                 arrivals[fields[0]] = float(fields[1])
+                slacks[fields[0]] = float(fields[3])
             except ValueError:
-                sys.exit(f"FAIL rc_correlation: {path}:{number} has no number for the arrival: {line}")
-    return arrivals
+                sys.exit(f"FAIL rc_correlation: {path}:{number} has no number for the arrival or slack: {line}")
+    return arrivals, slacks
 
 
 build = sys.argv[1] if len(sys.argv) > 1 else os.path.join("build", "ibp")
@@ -32,10 +34,14 @@ for path in (estimate_file, extracted_file):
     if not os.path.exists(path):
         sys.exit(f"FAIL rc_correlation: {path} is missing")
 
-estimate = read_arrivals(estimate_file)
-extracted = read_arrivals(extracted_file)
-if len(estimate) != COUNT:
+estimate, estimate_slack = read_arrivals(estimate_file)
+extracted, _ = read_arrivals(extracted_file)
+if len(estimate) < COUNT:
     sys.exit(f"FAIL rc_correlation: {len(estimate)} endpoints after global route, expected {COUNT}")
+
+# the list holds the worst paths of every path group, so the 500 worst of them all are taken by slack
+worst = sorted(estimate, key=lambda endpoint: estimate_slack[endpoint])[:COUNT]
+estimate = {endpoint: estimate[endpoint] for endpoint in worst}
 missing = sorted(set(estimate) - set(extracted))
 if missing:
     sys.exit(f"FAIL rc_correlation: {len(missing)} endpoints have no extracted delay, first {missing[0]}")

@@ -59,3 +59,13 @@ last column.
      - not routed
      - 12,714
      - ``cts-2.rst``
+   * - grt-1
+     - 4b96a81
+     - global route
+     - +8 (estimate)
+     - 0
+     - +9 SS, -4 FF
+     - 0
+     - not routed
+     - 12,746
+     - ``grt-1.rst``

@@ -21,14 +21,15 @@ The design is not signed off. It has been synthesised and placed at full size, a
 | Sustained rate, trained stream, decode ready | `rate_pct` 100 | 100 (and on bench seeds 1 to 100) | bench `test=workload` |
 | First slots after acceptance | 6 cycles, 4 with a used prediction | asserted on every block | every bench run |
 | Redirect after acceptance | 8 cycles | 5, asserted | `test=mismatch` |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | +105 ps at placement, ideal clocks | `trial-2` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | +105 ps at placement, +66 ps after the tree, +8 ps at global route | `trial-2`, `cts-2`, `grt-1` |
 | Synthesised cells | 150,000 (1.5 times the lock's 100,000) | 64,908 | `trial-2` |
 | Starting utilisation | 46% | 46.1% | `trial-2` |
 | Outline | 1.5 to 1 | 196.83 x 131.22 um core | `trial-2` |
 | SLVT share | at most 28% of cells | 10.4% | `trial-2` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` |
 | Line coverage | 90% | 99.2% | `signoff --only coverage` |
-| Hold at SS and FF | 8 ps uncertainty | +17 and +9 ps after the tree, before routing | `cts-1` |
+| Hold at SS and FF | 8 ps uncertainty | +9 and -4 ps at global route | `grt-1` |
+| Global-route overflow | none | 0 | `grt-1` |
 | Routing, DRC, LVS, IR drop, power | as locked | not yet run | |
 
 ## Status
@@ -40,12 +41,12 @@ scan chains are stitched by placement and shift correctly (`make scan-test`), an
 
 Open:
 
-- The clock tree stage has run once (run `cts-1`). Global route, detailed route, the finish stage and the GDS rule are
-  written and have not run through, so nothing after the tree is measured.
+- The clock tree and global route stages have run (runs `cts-2` and `grt-1`). Detailed route, the finish stage and the
+  GDS rule are written and have not run through, so nothing after global route is measured.
 - The full `signoff run` in both modes has not been run, so there is no `signoff/pending` list yet, and the RC correlation
   and stage-margin results are not measured.
-- `scan_en` needs a buffer tree, the hold repair after the tree adds far too many buffers, and clock slew misses the kit's
-  60 ps at a few pins (run `cts-1`).
+- The clock tree spreads register latency from 146 to 355 ps, which costs 7,611 hold buffers (run `cts-2`). `scan_en` needs
+  a buffer tree, and clock slew misses the kit's 60 ps at a few pins (run `cts-1`).
 - RTL freeze, and with it coverage in CI (99.2% of lines today) and the hand-off views.
 - LANES at 16 is not built.
 

@@ -12,8 +12,8 @@ if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global route"
 }
 
-detailed_route -output_drc $build/5_2_route_drc.rpt -output_maze $build/5_2_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer $route(max_layer) -droute_end_iter 64 -verbose 1
+set_routing_layers -signal M2-$route(max_layer) -clock M5-$route(max_layer)
+detailed_route -output_drc $build/5_2_route_drc.rpt -output_maze $build/5_2_maze.log -droute_end_iter 64 -verbose 1
 
 # ASAP7 has no antenna rules, so this must come out clean
 if {[check_antennas -report_file $build/5_2_antennas.rpt]} {

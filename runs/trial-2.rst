@@ -37,6 +37,12 @@ flow and 3 for the mutants. It confirms the placed timing after the straddle fla
     SIGNOFF PARTIAL ibp (not signed off): 4 passed; not applicable: lock
     check_floorplan: all passed
 
+The sign-off size check on this synthesis (``signoff run --only size``, run on the clone) counts it as::
+
+    PASS  size         2 of 2 items passed, 36 s
+            pass cells: 59664 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+    figures: synth_cells=64896 logic_cells=59664 registers=8503
+
 The floorplan check failed once in this run, on the global placement database: 352 cells lay inside a macro halo, which
 global placement allows and legalisation removes. CI now checks the database after detailed placement, which adds about a
 minute and a half, and the check passed there. The ``lock`` item is not applicable in a clone that has no locked folder

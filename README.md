@@ -22,7 +22,7 @@ The design is not signed off. It has been synthesised and placed at full size, a
 | First slots after acceptance | 6 cycles, 4 with a used prediction | asserted on every block | every bench run |
 | Redirect after acceptance | 8 cycles | 5, asserted | `test=mismatch` |
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | +105 ps at placement, +66 ps after the tree, +8 ps at global route | `trial-2`, `cts-2`, `grt-1` |
-| Synthesised cells | 150,000 (1.5 times the lock's 100,000) | 64,908 | `trial-2` |
+| Synthesised cells | 150,000 (1.5 times the lock's 100,000) | 64,896 (`synth_cells`), 59,664 without buffers and ties (`logic_cells`) | `trial-2` |
 | Starting utilisation | 46% | 46.1% | `trial-2` |
 | Outline | 1.5 to 1 | 196.83 x 131.22 um core | `trial-2` |
 | SLVT share | at most 28% of cells | 10.4% | `trial-2` |

@@ -69,3 +69,13 @@ last column.
      - not routed
      - 12,746
      - ``grt-1.rst``
+   * - drt-1
+     - 4b96a81
+     - detailed route, first iteration (stopped)
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 34,170 after iteration 0
+     - 12,746
+     - ``drt-1.rst``

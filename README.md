@@ -30,7 +30,7 @@ The design is not signed off. It has been synthesised and placed at full size, a
 | Line coverage | 90% | 99.2% | `signoff --only coverage` |
 | Hold at SS and FF | 8 ps uncertainty | +9 and -4 ps at global route | `grt-1` |
 | Global-route overflow | none | 0 | `grt-1` |
-| Routing, DRC, LVS, IR drop, power | as locked | not yet run | |
+| Routing, DRC, LVS, IR drop, power | as locked | not yet measured; detailed route stopped after its first iteration | `drt-1` |
 
 ## Status
 
@@ -41,8 +41,9 @@ scan chains are stitched by placement and shift correctly (`make scan-test`), an
 
 Open:
 
-- The clock tree and global route stages have run (runs `cts-2` and `grt-1`). Detailed route, the finish stage and the
-  GDS rule are written and have not run through, so nothing after global route is measured.
+- The clock tree and global route stages have run (runs `cts-2` and `grt-1`). Detailed route ran one iteration and left
+  34,170 markers, two thirds on M2, before it was stopped (run `drt-1`). The finish stage and the GDS rule have not run, so
+  nothing after global route is measured.
 - The full `signoff run` in both modes has not been run, so there is no `signoff/pending` list yet, and the RC correlation
   and stage-margin results are not measured.
 - The clock tree spreads register latency from 146 to 355 ps, which costs 7,611 hold buffers (run `cts-2`). `scan_en` needs

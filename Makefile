@@ -1,4 +1,4 @@
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 PYTHON ?= python3
 BUILD ?= build/ibp
 FLOW_BUILD ?= build/flow
@@ -13,8 +13,8 @@ SDC := constraints/ibp_func.sdc constraints/ibp_shift.sdc constraints/ibp_common
 STAGE_COMMON := flow/common.tcl flow/settings.tcl $(TECH)/tech.tcl $(TECH)/rc.tcl $(SDC)
 stage = $(STAGE_ENV) $(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
 
-.PHONY: all tech synth floorplan global_place place scan-test vt-check rc-check margin-check signoff ci ci-function ci-layout clean FORCE
-all: place
+.PHONY: all views tech synth floorplan global_place place scan-test vt-check rc-check margin-check signoff ci ci-function ci-layout clean FORCE
+all: views
 tech: $(TECH)/tech.tcl
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -99,7 +99,7 @@ ci:
 	$(MAKE) -j2 ci-function ci-layout
 
 ci-function:
-	signoff run signoff/ibp.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/ibp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 	tests/reset_x/run.sh
 
 # the keep-outs are judged on the legal placement, since global placement may leave cells in a halo

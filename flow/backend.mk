@@ -1,4 +1,4 @@
-.PHONY: cts route final gds
+.PHONY: cts route final gds views
 cts: $(BUILD)/4_1_cts.odb
 route: $(BUILD)/5_2_route.odb
 final: $(BUILD)/final.odb
@@ -44,3 +44,10 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 	GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=ibp -rd in_def=$(BUILD)/final.def \
 		-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+
+# hand-off views: Liberty for each corner, each in a session of its own, then LEF, netlist, SPEF, SDC and GDS
+views: $(BUILD)/views/ibp_slow.lib $(BUILD)/views/ibp_fast.lib
+$(BUILD)/views/ibp_fast.lib: $(BUILD)/final.odb
+	VIEW_CORNER=fast $(STAGE_ENV) $(OPENROAD) flow/views.tcl > $(BUILD)/views_fast.log 2>&1 || { tail -20 $(BUILD)/views_fast.log; exit 1; }
+$(BUILD)/views/ibp_slow.lib: $(BUILD)/final.odb $(BUILD)/final.gds
+	VIEW_CORNER=slow $(STAGE_ENV) $(OPENROAD) flow/views.tcl > $(BUILD)/views_slow.log 2>&1 || { tail -20 $(BUILD)/views_slow.log; exit 1; }

@@ -45,6 +45,19 @@ proc read_constraints {mode} {
   set_dont_use $cells
 }
 
+# hold repair alone may use the delay cells among the hold buffers
+proc repair_hold {margin} {
+  set delay_cells {}
+  foreach name $::tech(hold_buffers) {
+    if {$name in $::tech(dont_use)} {
+      lappend delay_cells {*}[get_lib_cells */$name]
+    }
+  }
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -max_utilization $::place(max_utilisation)
+  set_dont_use $delay_cells
+}
+
 proc check_constrained {} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock

@@ -134,8 +134,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 20 -format end
 
-repair_timing -setup -hold -setup_margin $cts(setup_margin) -hold_margin $cts(hold_margin) \
-  -max_utilization $place(max_utilisation) -repair_tns 100
+repair_timing -setup -setup_margin $cts(setup_margin) -max_utilization $place(max_utilisation) -repair_tns 100
+repair_hold $cts(hold_margin)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -15,12 +15,13 @@ check_constrained
 # signals on M2 to M7 (M1 holds the cell pins and M8 and M9 the supply straps), the clock tree on M5 to M7
 set_routing_layers -signal M2-$route(max_layer) -clock M5-$route(max_layer)
 
-# capacity held back per layer, low everywhere because the only hot spot is the band under the north fill pins,
+# capacity held back per layer, low above M2 because the only hot spot is the band under the north fill pins,
 # which stand on every second M5 track and send 578 wires down into the stage 1 registers and their hold buffers
-# M2: the followpin rails take a track a row, and every M1 pin escapes through it
-set_global_routing_layer_adjustment M2 0.25
+# M2: the followpin rails take a track a row, and every M1 pin escapes through it; at 0.25 global route filled it to 44%
+# and two thirds of the detailed router's first-pass markers were on M2, so half of it is held back for pin access
+set_global_routing_layer_adjustment M2 0.50
 # M3: the escape layer above M2, and the first vertical layer the fill wires can spread onto
-set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M3 0.15
 # M4: macro pins and their hold buffers crowd the two pin channels; the macro obstruction itself is taken from the LEF
 set_global_routing_layer_adjustment M4 0.10
 # M5: the straps are already blocked and the fill pins take half the tracks under them, so hold back only a little
@@ -36,8 +37,8 @@ global_route -congestion_iterations 50 -congestion_report_file $build/5_1_conges
 # repair against global-route parasitics with this stage's margins
 estimate_parasitics -global_routing
 repair_design -max_utilization $place(max_utilisation)
-repair_timing -setup -hold -setup_margin $grt(setup_margin) -hold_margin $grt(hold_margin) \
-  -max_utilization $place(max_utilisation) -repair_tns 100
+repair_timing -setup -setup_margin $grt(setup_margin) -max_utilization $place(max_utilisation) -repair_tns 100
+repair_hold $grt(hold_margin)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt

@@ -77,6 +77,11 @@ proc usable {names dont_use} {
 set clock_buffers [usable [matching $masters {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}] $dont_use]
 set clock_inverters [usable [matching $masters {CKINVDCx*_ASAP7_75t_L}] $dont_use]
 set hold_buffers [usable [matching $masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L}] $dont_use]
+
+# the kit's delay cells give two to three times a small buffer's delay for its area, which cuts the number of hold
+# cells that crowd M2; the platform's *xp* pattern bars them, so they stay on the don't-use list and the stages
+# free them only for hold repair, where no other repair can take one as a signal buffer
+lappend hold_buffers {*}[matching $masters {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 set fillers {}
 foreach vt $vts {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -17,7 +17,7 @@ set_output_delay {*}$outside_clk -min 0 $west_outputs
 # east: decode
 set_input_delay {*}$outside_clk -max 690 [get_ports dec_ready]
 set_input_delay {*}$outside_clk -min 0 [get_ports dec_ready]
-set dec_outputs [get_ports {dec_valid dec_slot_valid[*] dec_slot[*] dec_addr[*] dec_tag[*] dec_kill dec_kill_tag[*]}]
+set dec_outputs [get_ports {dec_valid dec_slot_valid[*] dec_slot[*] dec_addr[*] dec_tag[*] dec_kill dec_kill_tag[*] dec_kill_straddle}]
 set_output_delay {*}$outside_clk -max 690 $dec_outputs
 set_output_delay {*}$outside_clk -min 0 $dec_outputs
 

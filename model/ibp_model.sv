@@ -709,7 +709,9 @@ package ibp_model;
     int starts [$];
     int lengths [$];
     int carry;
+    int straddle_start;
     bit straddle_kept;
+    bit straddler_cut;
     bit final_list;
     int taken;
     bit bad;
@@ -728,6 +730,7 @@ package ibp_model;
       bad = 0;
       killed = 0;
       has_next = 0;
+      straddler_cut = 0;
       next_accepted = -1;
       final_list = 0;
       first_offer = -1;
@@ -754,8 +757,9 @@ package ibp_model;
       starts = chain.starts;
       lengths = chain.lengths;
       carry = chain.carry;
-      final_list = has_next || carry == 0;
-      straddle_kept = (carry != 0) && has_next && !next_is_start;
+      straddle_start = chain.starts.size() > 0 ? chain.starts[chain.starts.size() - 1] : 0;
+      final_list = has_next || carry == 0 || straddler_cut;
+      straddle_kept = (carry != 0) && has_next && !next_is_start && !straddler_cut;
       if (carry != 0 && !straddle_kept) begin
         void'(starts.pop_back());
         void'(lengths.pop_back());
@@ -764,6 +768,22 @@ package ibp_model;
 
     function int count();
       return starts.size();
+    endfunction
+
+    // address of the instruction that straddles into the next block (valid when carry is not 0)
+    function logic [47:0] straddle_address();
+      return {address[47:5], 5'd0} + straddle_start;
+    endfunction
+
+    // a wrong carried-in length removes the straddling instruction alone; returns 1 when decode had taken it, which
+    // it then drops
+    function bit cut_straddler();
+      bit was_taken;
+      was_taken = straddle_kept && taken == count();
+      straddler_cut = 1;
+      evaluate();
+      if (taken > count()) taken = count();
+      return was_taken;
     endfunction
 
     function logic [47:0] instr_address(int i);
@@ -831,6 +851,16 @@ package ibp_model;
     function void kill_from(int seq);
       foreach (blocks[i]) if (blocks[i].seq >= seq) blocks[i].killed = 1;
       while (blocks.size() > 0 && blocks[blocks.size() - 1].killed) void'(blocks.pop_back());
+    endfunction
+
+    // a kill with dec_kill_straddle: every block after seq is dropped, and block seq keeps all but its straddling
+    // instruction, which the block fetched from its address delivers again
+    function bit kill_straddler(int seq);
+      block_record b;
+      kill_from(seq + 1);
+      b = by_seq(seq);
+      if (b == null) return 0;
+      return b.cut_straddler();
     endfunction
 
     function void drop_all();

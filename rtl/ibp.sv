@@ -28,6 +28,7 @@ module ibp #(
   output logic [3:0]     dec_tag,
   output logic           dec_kill,
   output logic [3:0]     dec_kill_tag,
+  output logic           dec_kill_straddle,
 
   // north and south: fill pass-through
   input  logic           fill_in_valid,
@@ -102,6 +103,7 @@ module ibp #(
   logic           sweep_busy;
   logic           kill;
   logic [3:0]     kill_tag;
+  logic           kill_straddle;
   logic           ev_accept;
 
   ibp_index u_index (
@@ -194,6 +196,9 @@ module ibp #(
   logic         ver_sequential;
   logic         ver_straddle;
   logic [4:0]   ver_last_start;
+  logic         s3_sequential;
+  logic [3:0]   s3_tag;
+  logic [3:0]   s3_entry;
   logic         mismatch_self;
   logic         mismatch_prev;
 
@@ -219,6 +224,9 @@ module ibp #(
     .ver_sequential  (ver_sequential),
     .ver_straddle    (ver_straddle),
     .ver_last_start  (ver_last_start),
+    .s3_sequential   (s3_sequential),
+    .s3_tag          (s3_tag),
+    .s3_entry        (s3_entry),
     .mismatch_self   (mismatch_self),
     .mismatch_prev   (mismatch_prev)
   );
@@ -280,10 +288,12 @@ module ibp #(
     .ver_mask           (ver_mask),
     .ver_entry          (ver_entry),
     .ver_straddle       (ver_straddle),
+    .ver_last_start     (ver_last_start),
     .mismatch_self      (mismatch_self),
     .mismatch_prev      (mismatch_prev),
     .kill               (kill),
     .kill_tag           (kill_tag),
+    .kill_straddle      (kill_straddle),
     .redirect_valid     (redirect_valid_q),
     .redirect_addr      (redirect_addr),
     .base_write_valid   (base_write_valid),
@@ -338,8 +348,12 @@ module ibp #(
     .ver_sequential    (ver_sequential),
     .ver_straddle      (ver_straddle),
     .ver_last_start    (ver_last_start),
+    .s3_sequential     (s3_sequential),
+    .s3_tag            (s3_tag),
+    .s3_entry          (s3_entry),
     .kill              (kill),
     .kill_tag          (kill_tag),
+    .kill_straddle     (kill_straddle),
     .flush_all         (flush_all),
     .dec_ready         (dec_ready),
     .buffer_used       (buffer_used),
@@ -350,6 +364,7 @@ module ibp #(
     .dec_tag           (dec_tag),
     .dec_kill          (dec_kill_q),
     .dec_kill_tag      (dec_kill_tag),
+    .dec_kill_straddle (dec_kill_straddle),
     .instr_count       (instr_count),
     .ev_wait           (ev_wait)
   );
@@ -425,15 +440,15 @@ module ibp #(
   );
 
   // handshake outputs
-  // the raw resets gate these so that no transfer completes at the edge where a reset is asserted, two edges before
-  // the synchronised reset reaches the registers
-  assign fetch_ready    = fetch_ready_q && rst_n;
-  assign dec_valid      = dec_valid_q && rst_n && !flush_all;
-  assign dec_slot_valid = dec_slot_valid_q & {4{rst_n && !flush_all}};
-  assign dec_kill       = dec_kill_q && !flush_all;
-  assign redirect_valid = redirect_valid_q && rst_n;
-  assign fill_out_valid = fill_out_valid_q && rst_n;
-  assign apb_pready     = pready_q && presetn;
+  // the synchronised resets gate these rather than the raw ones, which would change them at any point of the neighbours'
+  // cycle, so that no transfer completes at the edge where the registers behind a port take their reset
+  assign fetch_ready    = fetch_ready_q && core_rst_n;
+  assign dec_valid      = dec_valid_q && core_rst_n && !flush_all;
+  assign dec_slot_valid = dec_slot_valid_q & {4{core_rst_n && !flush_all}};
+  assign dec_kill       = dec_kill_q && core_rst_n && !flush_all;
+  assign redirect_valid = redirect_valid_q && core_rst_n;
+  assign fill_out_valid = fill_out_valid_q && core_rst_n;
+  assign apb_pready     = pready_q;
 
   // chains are stitched after placement
   assign scan_out = '0;

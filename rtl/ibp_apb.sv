@@ -117,9 +117,12 @@ module ibp_apb (
   end
 
   // the request leaves from its own flop, because it crosses into clk
-  assign req     = req_q;
-  assign prdata  = prdata_q;
-  assign pready  = pready_q;
-  assign pslverr = pslverr_q;
+  assign req = req_q;
+
+  // the answer registers take the reset one edge after the synchronised reset falls, so the outputs are gated by it
+  // too, and no transfer completes at the edge where the reset takes hold
+  assign prdata  = presetn_sync_n ? prdata_q : '0;
+  assign pready  = pready_q && presetn_sync_n;
+  assign pslverr = pslverr_q && presetn_sync_n;
 
 endmodule

@@ -42,11 +42,13 @@ module ibp_retrain (
   input  logic [31:0]          ver_mask,
   input  logic [4:0]           ver_entry,
   input  logic                 ver_straddle,
+  input  logic [4:0]           ver_last_start,
   input  logic                 mismatch_self,
   input  logic                 mismatch_prev,
 
   output logic                 kill,
   output logic [3:0]           kill_tag,
+  output logic                 kill_straddle,
   output logic                 redirect_valid,
   output logic [47:0]          redirect_addr,
 
@@ -315,8 +317,8 @@ module ibp_retrain (
 
   // previous verified block
   logic        previous_valid;
-  logic [3:0]  previous_tag;
-  logic [47:0] previous_addr;
+  logic        previous_straddle;
+  logic [47:0] previous_straddle_addr;
   logic        previous_carry_open;
   logic        previous_tagged;
   logic [9:0]  previous_index;
@@ -329,7 +331,11 @@ module ibp_retrain (
 
   assign mismatch = mismatch_self || mismatch_prev;
   assign kill = mismatch && s4_valid && !flush_all;
-  assign kill_tag = mismatch_prev ? previous_tag : s4_block.tag;
+  assign kill_tag = s4_block.tag;
+
+  // a wrong carried-in length removes only the straddling instruction of the previous block, whose older
+  // instructions decode may have taken long before this block came
+  assign kill_straddle = mismatch_prev && previous_straddle;
 
   // the redirect register is placed at the west pins, so the flush pin reaches it directly
   always_ff @(posedge clk) begin
@@ -341,7 +347,7 @@ module ibp_retrain (
   end
 
   always_ff @(posedge clk) begin
-    redirect_addr <= mismatch_prev ? previous_addr : {s4_block.addr, ver_entry};
+    redirect_addr <= kill_straddle ? previous_straddle_addr : {s4_block.addr, ver_entry};
   end
 
   // stage 4: mask compare
@@ -461,9 +467,11 @@ module ibp_retrain (
   logic   carry_valid;
   logic   previous_agree;
 
+  // a wrong entry byte always lowers the previous block's entry, also when its own check closed the carry, or with
+  // training off the refetched straddler would use the same carry and the kill would repeat
   assign previous_agree = previous_carry == ver_entry[3:0];
-  assign carry_valid = s4_valid && !s4_block.start && previous_valid && previous_carry_open && (train_enable || mismatch_prev) &&
-                       !sweep_busy && carry_write.parts != '0;
+  assign carry_valid = s4_valid && !s4_block.start && previous_valid && (previous_carry_open || mismatch_prev) &&
+                       (train_enable || mismatch_prev) && !sweep_busy && carry_write.parts != '0;
 
   always_comb begin
     carry_write.tagged_table = previous_tagged;
@@ -500,8 +508,8 @@ module ibp_retrain (
 
   always_ff @(posedge clk) begin
     if (s4_valid) begin
-      previous_tag <= s4_block.tag;
-      previous_addr <= {s4_block.addr, ver_entry};
+      previous_straddle <= ver_straddle;
+      previous_straddle_addr <= {s4_block.addr, ver_last_start};
       previous_carry_open <= !s4_block.no_update && ver_straddle && !carry_lower_now;
       previous_tagged <= own_write.tagged_table;
       previous_index <= own_write.index;

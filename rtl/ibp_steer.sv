@@ -27,8 +27,13 @@ module ibp_steer (
   input  logic           ver_straddle,
   input  logic [4:0]     ver_last_start,
 
+  input  logic           s3_sequential,
+  input  logic [3:0]     s3_tag,
+  input  logic [3:0]     s3_entry,
+
   input  logic           kill,
   input  logic [3:0]     kill_tag,
+  input  logic           kill_straddle,
   input  logic           flush_all,
 
   input  logic           dec_ready,
@@ -40,6 +45,7 @@ module ibp_steer (
   output logic [3:0]     dec_tag,
   output logic           dec_kill,
   output logic [3:0]     dec_kill_tag,
+  output logic           dec_kill_straddle,
   output logic [2:0]     instr_count,
   output logic           ev_wait
 );
@@ -121,6 +127,7 @@ module ibp_steer (
   logic [47:5]  pick_addr;
   logic [367:0] pick_source;
   logic [3:0]   pick_slot_valid;
+  logic         pick_straddler;
   logic [19:0]  pick_start;
   logic [23:0]  pick_end;
 
@@ -130,7 +137,9 @@ module ibp_steer (
   logic [495:0] out_slot;
   logic [47:0]  out_addr;
   logic [3:0]   out_tag;
+  logic         out_straddler;
   logic [3:0]   skid_slot_valid;
+  logic         skid_straddler;
   logic [495:0] skid_slot;
   logic [47:0]  skid_addr;
   logic [3:0]   skid_tag;
@@ -152,6 +161,32 @@ module ibp_steer (
   assign pick_killed = kill_reaches_cur && (cur - pick_tag) <= kill_behind;
   assign out_killed = kill_reaches_cur && (cur - out_tag) <= kill_behind;
   assign skid_killed = kill_reaches_cur && (cur - skid_tag) <= kill_behind;
+
+  // a straddle kill also takes the straddling instruction out of the block before kill_tag, which is always the
+  // last slot of its group
+  logic       cut;
+  logic [3:0] cut_tag;
+  logic       pick_cut;
+  logic       out_cut;
+  logic       skid_cut;
+  logic [3:0] pick_slot_kept;
+  logic [3:0] out_slot_kept;
+  logic [3:0] skid_slot_kept;
+  logic       pick_gone;
+  logic       out_gone;
+  logic       skid_gone;
+
+  assign cut = kill && kill_straddle;
+  assign cut_tag = kill_tag - 4'd1;
+  assign pick_cut = cut && pick_straddler && pick_tag == cut_tag;
+  assign out_cut = cut && out_straddler && out_tag == cut_tag;
+  assign skid_cut = cut && skid_straddler && skid_tag == cut_tag;
+  assign pick_slot_kept = pick_cut ? {1'b0, pick_slot_valid[3:1]} : pick_slot_valid;
+  assign out_slot_kept = out_cut ? {1'b0, out_slot_valid[3:1]} : out_slot_valid;
+  assign skid_slot_kept = skid_cut ? {1'b0, skid_slot_valid[3:1]} : skid_slot_valid;
+  assign pick_gone = pick_killed || !pick_slot_kept[0];
+  assign out_gone = out_killed || !out_slot_kept[0];
+  assign skid_gone = skid_killed || !skid_slot_kept[0];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -210,6 +245,7 @@ module ibp_steer (
   // current block
   logic [2:0]  cur_index;
   logic [2:0]  next_index;
+  logic [3:0]  cur_next;
   logic        cur_live;
   logic        pred2_hit;
   logic        pred2_carry_hit;
@@ -223,6 +259,7 @@ module ibp_steer (
   logic        straddle;
   logic        carry_known;
   logic [3:0]  carry;
+  logic        carry_forward;
   logic        next_valid;
   logic        next_start;
   logic        last_send;
@@ -230,11 +267,12 @@ module ibp_steer (
 
   assign cur_index = cur[2:0];
   assign next_index = cur[2:0] + 3'd1;
+  assign cur_next = cur + 4'd1;
   assign cur_live = !cur_unset && entry_valid[cur_index];
   assign pred2_hit = pred2_valid && pred2_mask_used && pred2_tag == cur;
   assign pred2_carry_hit = pred2_valid && pred2_straddle_used && pred2_tag == cur;
   assign ver_hit = ver_valid && ver_tag == cur;
-  assign ver_next_hit = ver_valid && ver_sequential && ver_tag == cur + 4'd1;
+  assign ver_next_hit = ver_valid && ver_sequential && ver_tag == cur_next;
 
   always_comb begin
     if (pred2_hit) begin
@@ -254,10 +292,13 @@ module ibp_steer (
                                        pred2_carry_hit, pred2_carry_used, pred2_carry,
                                        ver_hit, ver_straddle,
                                        ver_next_hit, ver_entry[3:0]);
+  // the next block's carry-in select in its stage 3 gives the length a cycle before its compare, so that a block
+  // that waited for the verifier sends its straddling instruction with its last group
+  assign carry_forward = s3_sequential && s3_tag == cur_next;
   assign straddle_known = cur_carry_state[6];
   assign straddle = cur_carry_state[5];
-  assign carry_known = cur_carry_state[4];
-  assign carry = cur_carry_state[3:0];
+  assign carry_known = cur_carry_state[4] || carry_forward;
+  assign carry = cur_carry_state[4] ? cur_carry_state[3:0] : s3_entry;
 
   // the straddling instruction needs the next block's bytes, and a start block drops it
   assign next_valid = entry_valid[next_index];
@@ -316,6 +357,8 @@ module ibp_steer (
   // group composition
   logic [3:0]  is_last;
   logic [3:0]  send;
+  logic [3:0]  keep;
+  logic        cut_cur;
   logic [5:0]  end_byte [4];
   logic [5:0]  block_end;
   logic [31:0] taken;
@@ -325,12 +368,14 @@ module ibp_steer (
   logic        group_valid;
 
   assign block_end = 6'd32 + (straddle ? {2'b00, carry} : 6'd0);
+  assign cut_cur = cut && kill_tag == cur_next;
 
   always_comb begin
     taken = '0;
     for (int s = 0; s < 4; s++) begin
       is_last[s] = total[s] && !total[s+1];
       send[s] = total[s] && (!is_last[s] || last_send);
+      keep[s] = send[s] && !(cut_cur && is_last[s] && straddle);
       end_byte[s] = is_last[s] ? block_end : {1'b0, position[s+1]};
       taken = taken | ({32{send[s]}} & hit[s]);
     end
@@ -340,7 +385,7 @@ module ibp_steer (
   assign done = !total[0] || (!total[4] && (last_send || last_drop)) || (!total[5] && last_drop);
   assign pick_go = !skid_valid || !pick_valid;
   assign pick_act = pick_go && mask_available;
-  assign group_valid = pick_act && send[0];
+  assign group_valid = pick_act && keep[0];
 
   // pick state
   logic free_cur;
@@ -383,7 +428,7 @@ module ibp_steer (
   // a sequential block that is killed comes back as a start block, yet its predecessor's straddler still belongs
   logic kill_sequential;
 
-  assign kill_sequential = kill_live && kill_ahead != 4'd0 && !kill_ahead[3] &&
+  assign kill_sequential = kill_live && !kill_straddle && kill_ahead != 4'd0 && !kill_ahead[3] &&
                            entry_valid[kill_tag[2:0]] && !entry_start[kill_tag[2:0]];
 
   always_ff @(posedge clk) begin
@@ -513,7 +558,19 @@ module ibp_steer (
     end else if (pick_go) begin
       pick_valid <= group_valid && !kill_reaches_cur;
     end else begin
-      pick_valid <= pick_valid && !pick_killed;
+      pick_valid <= pick_valid && !pick_gone;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_slot_valid <= '0;
+      pick_straddler <= 1'b0;
+    end else if (pick_go) begin
+      pick_slot_valid <= keep & {4{pick_act}};
+      pick_straddler <= |(keep & is_last) && straddle;
+    end else begin
+      pick_slot_valid <= pick_slot_kept;
     end
   end
 
@@ -529,7 +586,6 @@ module ibp_steer (
     pick_addr <= entry_addr[cur_index];
     pick_source <= {entry_data[next_index][111:0], entry_data[cur_index]};
     for (int s = 0; s < 4; s++) begin
-      pick_slot_valid[s] <= pick_act && send[s];
       pick_start[5*s +: 5] <= position[s];
       pick_end[6*s +: 6] <= end_byte[s];
     end
@@ -560,7 +616,7 @@ module ibp_steer (
   logic skid_clk;
 
   assign out_hold = out_valid && !dec_ready;
-  assign arrive = pick_valid && !skid_valid && !pick_killed;
+  assign arrive = pick_valid && !skid_valid && !pick_gone;
   assign out_load = !out_hold && (skid_valid || pick_valid);
   assign skid_load = out_hold && !skid_valid && pick_valid;
 
@@ -574,22 +630,32 @@ module ibp_steer (
       skid_valid <= 1'b0;
       out_slot_valid <= '0;
     end else if (out_hold) begin
-      out_valid <= !out_killed;
-      out_slot_valid <= out_killed ? 4'd0 : out_slot_valid;
+      out_valid <= !out_gone;
+      out_slot_valid <= out_gone ? 4'd0 : out_slot_kept;
       if (skid_valid) begin
-        skid_valid <= !skid_killed;
+        skid_valid <= !skid_gone;
       end else begin
         skid_valid <= arrive;
       end
     end else begin
       skid_valid <= 1'b0;
       if (skid_valid) begin
-        out_valid <= !skid_killed;
-        out_slot_valid <= skid_killed ? 4'd0 : skid_slot_valid;
+        out_valid <= !skid_gone;
+        out_slot_valid <= skid_gone ? 4'd0 : skid_slot_kept;
       end else begin
         out_valid <= arrive;
-        out_slot_valid <= arrive ? pick_slot_valid : 4'd0;
+        out_slot_valid <= arrive ? pick_slot_kept : 4'd0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_slot_valid <= '0;
+    end else if (skid_load) begin
+      skid_slot_valid <= pick_slot_kept;
+    end else begin
+      skid_slot_valid <= skid_slot_kept;
     end
   end
 
@@ -604,6 +670,7 @@ module ibp_steer (
     out_slot <= skid_valid ? skid_slot : cross_slot;
     out_addr <= skid_valid ? skid_addr : cross_addr;
     out_tag <= skid_valid ? skid_tag : pick_tag;
+    out_straddler <= skid_valid ? skid_straddler : pick_straddler;
   end
 
   ibp_clock_gate u_skid_gate (
@@ -614,7 +681,7 @@ module ibp_steer (
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_slot_valid <= pick_slot_valid;
+    skid_straddler <= pick_straddler;
     skid_slot <= cross_slot;
     skid_addr <= cross_addr;
     skid_tag <= pick_tag;
@@ -622,7 +689,15 @@ module ibp_steer (
 
   assign dec_valid = out_valid;
   assign dec_slot_valid = out_slot_valid;
-  assign dec_slot = out_slot;
+
+  // a slot emptied by a straddle kill keeps its bytes in the register, so empty slots are zeroed at the port
+  // slot 0 needs no gate, because a group whose only slot is cut is removed
+  assign dec_slot[123:0] = out_slot[123:0];
+
+  for (genvar s = 1; s < 4; s++) begin : g_port
+    assign dec_slot[124*s +: 124] = out_slot[124*s +: 124] & {124{out_slot_valid[s]}};
+  end
+
   assign dec_addr = out_addr;
   assign dec_tag = out_tag;
 
@@ -645,7 +720,8 @@ module ibp_steer (
 
   always_ff @(posedge clk) begin
     if (kill) begin
-      dec_kill_tag <= kill_tag;
+      dec_kill_tag <= kill_straddle ? cut_tag : kill_tag;
+      dec_kill_straddle <= kill_straddle;
     end
   end
 

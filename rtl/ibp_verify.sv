@@ -20,6 +20,9 @@ module ibp_verify (
   output logic         ver_sequential,
   output logic         ver_straddle,
   output logic [4:0]   ver_last_start,
+  output logic         s3_sequential,
+  output logic [3:0]   s3_tag,
+  output logic [3:0]   s3_entry,
   output logic         mismatch_self,
   output logic         mismatch_prev
 );
@@ -589,6 +592,11 @@ module ibp_verify (
       end
     end
   end
+
+  // stage 3: entry of a sequential block, which is its predecessor's carry, to the pick
+  assign s3_sequential = valid_3 && !start_3;
+  assign s3_tag = tag_3;
+  assign s3_entry = entry_offset[3:0];
 
   // edge 4: carry state for the next sequential block
   always_ff @(posedge clk) begin

@@ -13,7 +13,7 @@ SDC := constraints/ibp_func.sdc constraints/ibp_shift.sdc constraints/ibp_common
 STAGE_COMMON := flow/common.tcl flow/settings.tcl $(TECH)/tech.tcl $(TECH)/rc.tcl $(SDC)
 stage = $(STAGE_ENV) $(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
 
-.PHONY: all views tech synth floorplan global_place place scan-test vt-check rc-check margin-check signoff ci ci-function ci-layout clean FORCE
+.PHONY: all views tech synth floorplan global_place place scan-test vt-check reset-check rc-check margin-check signoff ci ci-function ci-layout clean FORCE
 all: views
 tech: $(TECH)/tech.tcl
 synth: $(BUILD)/1_synth.v
@@ -73,6 +73,10 @@ scan-test: $(BUILD)/place.odb
 vt-check: $(BUILD)/place.odb
 	ODB=$(BUILD)/place.odb TECH_DIR=$(TECH) $(OPENROAD) scripts/check_vt.tcl
 
+# no output port follows a raw reset pin in func
+reset-check: $(BUILD)/place.odb
+	ODB=$(BUILD)/place.odb TECH_DIR=$(TECH) $(OPENROAD) scripts/check_reset_outputs.tcl
+
 # global-route estimate against extracted delay, and the route's WNS against the tree's with its margin
 rc-check:
 	$(PYTHON) scripts/rc_correlation.py $(BUILD)
@@ -87,6 +91,7 @@ signoff: $(BUILD)/final.gds
 	tests/reset_x/run.sh || status=1; \
 	SCAN_ODB=$(BUILD)/final.odb tests/scan/run.sh || status=1; \
 	ODB=$(BUILD)/final.odb TECH_DIR=$(TECH) $(OPENROAD) scripts/check_vt.tcl || status=1; \
+	ODB=$(BUILD)/final.odb TECH_DIR=$(TECH) $(OPENROAD) scripts/check_reset_outputs.tcl || status=1; \
 	$(STAGE_ENV) ODB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(PYTHON) scripts/rc_correlation.py $(BUILD) || status=1; \
 	$(PYTHON) scripts/stage_margin.py $(BUILD) || status=1; \
@@ -106,6 +111,7 @@ ci-function:
 ci-layout: $(BUILD)/place.odb
 	signoff run signoff/ibp.toml --early $(BUILD)/place.odb --out build/signoff/early
 	$(STAGE_ENV) ODB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	ODB=$(BUILD)/place.odb TECH_DIR=$(TECH) $(OPENROAD) scripts/check_reset_outputs.tcl
 
 # clock tree, routing, final database and GDS
 include flow/backend.mk

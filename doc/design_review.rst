@@ -221,3 +221,129 @@ reviewed against the requirements alone by working blocks, table words and updat
      - note
      - The specification states that it replaces it.
      - None.
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements gave five cases, none of them run at the time. Each was then worked
+through the design as built and given a directed bench run or a structural check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - A block killed by its own mask mismatch while the older block's straddling instruction still waits for it seemed to
+       leave that instruction with no next block, so that the refetched start block would drop it.
+     - serious
+     - None needed: the pick keeps the older straddler after a kill that removes a sequential next block, and the killed
+       block's verified entry byte already gave the carry, so the straddler leaves with the refetched block.
+     - ``test=kill_straddle``, with and without a decode stall.
+   * - C2
+     - A wrong carried-in length charged the previous block, whose other instructions decode may have taken any number of
+       cycles before, since its straddling instruction waits for the next block, which can miss in the cache. The kill then
+       replayed them.
+     - serious
+     - The kill removes the checked block, every younger block and only the previous block's straddling instruction, and
+       the redirect goes to that instruction's own address. ``dec_kill_straddle`` tells decode to drop only that
+       instruction of the block tagged ``dec_kill_tag``.
+     - ``test=late_carry``, and a decode-side assertion in every run that no kill reaches an instruction taken before the
+       acceptance of the block whose check raised it.
+   * - C3
+     - A loop block that ends in a taken branch with a straddling instruction after it never learns its carry, so a
+       straddle flag kept in the carry count mismatched on every iteration.
+     - serious
+     - None needed: the straddle flag is predicted with the mask counter, and a carry of 15 stands for a straddle of
+       unknown length, as recorded in S3 and S4 above.
+     - ``test=loop_straddle`` (no mismatch after training, rate at its ideal).
+   * - C4
+     - Two waiting blocks back to back, the first ending in a straddling instruction: the carry came from the second
+       block's stage 3 in the cycle of the first block's pick, so the straddler left alone a cycle later and the second
+       block reached decode seven cycles after its acceptance.
+     - serious
+     - The second block's stage-3 entry byte is forwarded to the pick in the same cycle, so the straddler joins its
+       block's last group and the second block is picked in the next cycle.
+     - ``test=wait_straddle``, and the latency assertion on every block (blocks at seven cycles in ``test=straddle`` fell
+       from 214 to 0).
+   * - C5
+     - The outputs ``fetch_ready``, ``dec_valid``, ``dec_slot_valid``, ``redirect_valid`` and ``fill_out_valid`` were gated
+       with the raw ``rst_n`` and ``apb_pready`` with the raw ``presetn``, so they could change at any point of the
+       neighbours' cycle. The APB part of the case does not hold: the ``clk`` reset reaches the ``pclk`` logic only as a
+       level of a two-flop synchroniser that samples both edges.
+     - serious
+     - The outputs, and ``dec_kill``, are gated with the synchronised reset of their domain, so they change only after a
+       clock edge. The ports run as usual for the two or three cycles before the synchronised reset takes hold.
+     - ``test=reset_phases`` and the four-state reset simulation (minimum-length resets at several phases of an APB read),
+       and the ``crossings`` check, whose entries list every crossing. The check does not see a reset pin that reaches an
+       output port, because no register lies behind it in the block, so that part rests on the simulation.
+
+Straddle kill, straddler forwarding and reset gating
+----------------------------------------------------
+
+The fixes for C2, C4 and C5 change the architecture, so they were reviewed the same way, against the requirements and the
+changed documents alone. A further fault was found while the documents were settled against the RTL (D8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - A waiting block whose carry prediction was used and disagrees with its own verified straddle flag seemed to deliver
+       its last instruction with a length that the straddle kill could not find.
+     - note
+     - None needed in the RTL: a waiting block is picked no earlier than its own verification, which replaces the flag,
+       and keeps a predicted carry only when the prediction also said it straddles. The documents now state which
+       source wins.
+     - ``test=mismatch`` and ``test=straddle`` (every delivered length is checked against the model). No directed run
+       builds this exact pair.
+   * - D2
+     - The ``dec_kill`` text could be read as keeping the younger blocks when ``dec_kill_straddle`` is 1.
+     - minor
+     - The port text says what decode drops from block ``dec_kill_tag`` and from every later block.
+     - ``test=late_carry``.
+   * - D3
+     - The interface checked the entry byte only when the checked block's own prediction was used, which would lose bytes
+       after a wrong used carry followed by a waiting block.
+     - note
+     - None needed in the RTL, which checks every sequential block whose entry byte came from a used carry. The interface
+       says so.
+     - ``test=mismatch`` (wrong carries followed by waiting blocks).
+   * - D4
+     - A lone straddler behind a group of the same block is offered a cycle after the figure that the change stated.
+     - minor
+     - The figure counts from the later of the next block's edge 5 and the block's previous group.
+     - The latency assertion of the bench.
+   * - D5
+     - At power-up the gated outputs are unknown for two edges, while the text called outputs in that window valid.
+     - minor
+     - The documents limit that claim to a reset asserted while the block runs and state that the outputs are undefined
+       until the second edge after power-up.
+     - Four-state reset simulation, which checks the outputs from that edge.
+   * - D6
+     - Several reset figures left out the third edge of a metastable first sample.
+     - minor
+     - Every figure gives the second edge, or the third.
+     - None; a timing fact of the synchroniser.
+   * - D7
+     - Smaller gaps: the flush and reset effect on the keep flag, the fill bus during reset, the APB start rule after
+       ``presetn``, the whole-block kill of the pick register, the live tag span.
+     - note
+     - Each is now stated in the documents as the RTL does it.
+     - ``test=flush``, ``test=fill``, ``test=preset``.
+   * - D8
+     - A wrong entry byte sent no lowering word when the previous block's own check had closed its carry (a stored carry
+       of 0 on a block that straddles, or a block that does not straddle). With CTRL.TRAIN at 0 the refetched straddler
+       used the same carry, and the kill repeated without end.
+     - serious
+     - A wrong entry byte always sends the lowering word of the previous block's entry, as a priority word.
+     - None yet: no directed run holds CTRL.TRAIN at 0 through a wrong entry byte. Listed as open.

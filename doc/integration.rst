@@ -33,7 +33,9 @@ Decode and fetch
 ----------------
 
 Decode must implement ``dec_kill``: drop every instruction taken from the block tagged ``dec_kill_tag`` and every block taken
-after it. Decode is not sent ``dec_kill`` for a ``fetch_flush``, because the same flush reaches it. Fetch must restart at
+after it. With ``dec_kill_straddle`` at 1 the block tagged ``dec_kill_tag`` keeps its instructions except the last one, which
+straddles into the next block, and decode drops only that instruction and every later block. Such a kill never reaches an
+instruction taken before the acceptance of the block whose check raised it. Decode is not sent ``dec_kill`` for a ``fetch_flush``, because the same flush reaches it. Fetch must restart at
 ``redirect_addr`` after ``redirect_valid``, and must present the same history for the block it fetches again.
 
 Scan

@@ -4,7 +4,8 @@ Interface
 The block has six ports: fetch and redirect on the west edge, decode on the east edge, the fill pass-through from north to
 south, and APB and scan on the south edge. Every port except APB and scan is on the core clock ``clk``. APB is on ``pclk``,
 which is asynchronous to ``clk``. Inputs are sampled and outputs change at the rising edge of their clock, and every output is
-driven from a register, except the reset qualification described under `Resets`_.
+driven from a register or from a gate of registers (the reset and flush qualification described under `Resets`_ and
+`Flush`_, and the gate that zeroes an empty slot of ``dec_slot``).
 
 Edge 0 of a block is the rising edge of ``clk`` at which it is accepted (``fetch_valid`` and ``fetch_ready`` both 1).
 
@@ -100,12 +101,18 @@ Ports
    * - ``dec_kill``
      - out
      - 1
-     - One-cycle pulse: decode must drop every instruction it has taken from the block tagged ``dec_kill_tag`` and from every
-       block taken after it. The killed block is always one of the eight most recently accepted blocks.
+     - One-cycle pulse. Decode drops every instruction it has taken from every block after block ``dec_kill_tag``. From
+       block ``dec_kill_tag`` itself it drops every instruction when ``dec_kill_straddle`` is 0, and only the straddling
+       instruction when it is 1. The block is always one of the eight most recently accepted blocks.
    * - ``dec_kill_tag``
      - out
      - 4
-     - Tag of the oldest killed block. Valid when ``dec_kill`` is 1.
+     - Tag of the oldest block that loses instructions. Valid when ``dec_kill`` is 1.
+   * - ``dec_kill_straddle``
+     - out
+     - 1
+     - The block tagged ``dec_kill_tag`` keeps every instruction except its straddling instruction, the last one taken from
+       it, which ends past the block's byte 31. Valid when ``dec_kill`` is 1.
    * - ``fill_in_valid``
      - in
      - 1
@@ -150,12 +157,13 @@ Ports
 Fetch
 -----
 
-A block is accepted at an edge where ``fetch_valid``, ``fetch_ready`` and ``rst_n`` are 1 and ``fetch_flush`` is 0.
+A block is accepted at an edge where ``fetch_valid`` and ``fetch_ready`` are 1 and ``fetch_flush`` is 0.
 ``fetch_ready`` is a registered credit signal. It does not depend on ``fetch_valid`` in the same cycle. While decode takes
 every group it is offered and every block holds at most four instruction starts, ``fetch_ready`` stays 1 for a stream of one
-block per cycle, whether the blocks use a prediction or wait for the verifier. It is 0 while ``rst_n`` is 0, during the table
-sweep (at least 128 cycles after the core reset ends, and after a clear command), in the cycle after a redirect is issued
-(the redirect cycle), and in the cycle after an edge at which ``fetch_flush`` was 1.
+block per cycle, whether the blocks use a prediction or wait for the verifier. It is 0 while the core reset is held (from
+the second ``clk`` edge after ``rst_n`` falls, or the third when the first sample is metastable), during the table sweep (at
+least 128 cycles after the core reset ends, and after a clear command), in the cycle after a redirect is issued (the redirect
+cycle), and in the cycle after an edge at which ``fetch_flush`` was 1.
 
 The stream of accepted blocks defines the instruction stream. A start block is entered at ``fetch_addr[4:0]``. A block
 without ``fetch_start`` is entered where the previous block's last instruction ends, at byte 0 when that instruction ends in the
@@ -163,24 +171,26 @@ previous block, and otherwise at the first byte after it. The first block accept
 taken as a start block whatever ``fetch_start`` says. Every instruction that starts in a block at or after its entry byte
 belongs to that block. An instruction that starts in a block and continues into the next one (it straddles) belongs to the
 block where it starts. When the next accepted block is a start block, the straddling instruction is dropped, since it lay past
-a taken branch. The one exception is the block fetched again after a redirect that removed a sequential block: the removed
-block's verified entry byte gave the straddling instruction's length before it was removed, so that instruction belongs to
-the older block, which is kept, and it is delivered.
+a taken branch. The one exception is the block fetched again after a redirect with ``dec_kill_straddle`` at 0 that removed a
+sequential block: the removed block's verified entry byte gave the straddling instruction's length before it was removed, so
+that instruction belongs to the older block, which is kept, and it is delivered. After a redirect with ``dec_kill_straddle``
+at 1, the straddling instruction is fetched again as the first instruction of the block fetched from ``redirect_addr``.
 
 Instruction lengths follow the rules of section `Instruction length rules` of the specification. An instruction that those
 rules would make longer than 15 bytes is given length 15, and the next instruction starts 15 bytes after it.
 
 Tags are assigned to accepted blocks from a 4-bit counter that counts up by one per accepted block. After a kill the counter
-returns to the tag of the killed block, so the block fetched again after the redirect gets that tag. A flush does not reset
-the counter.
+returns to the tag of the oldest block removed whole, so the block fetched from ``redirect_addr`` gets that tag. It is one
+more than ``dec_kill_tag`` when ``dec_kill_straddle`` is 1, and ``dec_kill_tag`` otherwise. A flush does not reset the
+counter.
 
 Decode
 ------
 
-Every instruction of the instruction stream is delivered to decode exactly once, in order, except those of killed blocks,
-which are delivered again after the redirect. A group holds one to four instructions of one block, in address order, in slots
-0 upward. A block takes one group for each four of its instructions (at least one), and may take one more group when its last
-instruction straddles and its length is not yet known when the rest leaves.
+Every instruction of the instruction stream is delivered to decode exactly once, in order, except instructions removed by a
+kill, which are delivered again after the redirect. A group holds one to four instructions of one block, in address order,
+in slots 0 upward. A block takes one group for each four of its instructions (at least one), and may take one more group
+when its last instruction straddles and its length is not yet known when the rest leaves.
 
 A slot holds the instruction's bytes and its length:
 
@@ -197,15 +207,18 @@ A slot holds the instruction's bytes and its length:
 
 Slots that ``dec_slot_valid`` marks empty are 0. When ``dec_valid`` is 0, ``dec_slot``, ``dec_addr`` and ``dec_tag`` are
 undefined. A group is taken at an edge where ``dec_valid`` and ``dec_ready`` are 1. A group that is offered stays unchanged
-until it is taken, unless a kill or a flush removes it.
+until it is taken, unless a kill or a flush removes it. A kill with ``dec_kill_straddle`` instead removes only the last
+instruction of a group that ends with the straddling instruction of block ``dec_kill_tag``: its highest ``dec_slot_valid``
+bit falls and that slot reads 0, and a group left without instructions is removed.
 
-Latency. With decode ready and no older block's group or straddling instruction waiting, the first group of a block is
-offered in the cycle after its edge 4 when its start prediction is used, and no later than the cycle after edge 6
-otherwise. A straddling instruction that
-leaves in a group of its own is offered no later than the cycle after edge 6 of the next block (after a kill, of the block
-fetched in place of the removed one). The registers behind
-``dec_ready`` add one cycle of delay to a stall: after ``dec_ready`` falls, at most one more group is loaded into the two-entry
-output stage, and none is lost.
+Latency. The figures below hold with decode ready and no older block's group waiting. The first group of a block is offered
+no later than the cycle after its edge 6. It is offered in the cycle after its edge 4 when its start prediction is used and
+no older block's straddling instruction waits for its length. A block that waits for the verifier takes no extra group for
+its straddling instruction when the next block is accepted at the block's edge 1. A straddling instruction that leaves in a
+group of its own is offered no later than the cycle after edge 5 of the next block (after a kill, of the block fetched in
+place of the removed one), or the cycle after the block's previous group is offered, whichever is later. The registers
+behind ``dec_ready`` add one cycle of delay to a stall: after ``dec_ready`` falls, at most one more group is loaded into the
+two-entry output stage, and none is lost.
 
 Rate. With decode always ready and every prediction used, a block takes one cycle per group, so the east port delivers four
 instructions a cycle when blocks hold four or more instruction starts.
@@ -213,19 +226,49 @@ instructions a cycle when blocks hold four or more instruction starts.
 Mismatch and redirect
 ---------------------
 
-A block whose start prediction was used is checked against the verifier at its stage 4, the cycle after edge 4. The check
-covers the predicted starts at and after the entry byte, whether the last instruction straddles, and, for a block that
-followed its predecessor in sequence, the entry byte (that is the length of the instruction carried in from the previous
-block). A wrong entry is charged to the previous block, because the wrong instruction started there, and takes priority.
-Otherwise a wrong start or straddle is charged to the block itself.
+Blocks are checked against the verifier at their stage 4, the cycle after edge 4. For a block whose start prediction was
+used, the check covers the predicted starts at and after the entry byte and whether the last instruction straddles. For a
+block that followed its predecessor in sequence with an entry byte predicted from the predecessor's used carry, it covers
+the entry byte (that is the length of the instruction carried in from the previous block), whether or not the block's own
+start prediction was used. A wrong entry byte takes priority over a wrong start or straddle. At edge 5 of the checked block,
+the checked block and every younger block are removed from the block, and ``redirect_valid`` and ``dec_kill`` rise for one
+cycle with these values:
 
-At edge 5 of the checked block, the charged block and every younger block are removed from the block, ``redirect_valid`` rises
-for one cycle with ``redirect_addr`` set to the charged block's entry address (``{block address, entry byte}``), and
-``dec_kill`` rises for one cycle with ``dec_kill_tag`` set to the charged block's tag. Older blocks are still delivered, and
-groups of older blocks may be offered in the cycle of ``dec_kill``. The redirect leaves 5 cycles after the acceptance of the
-block whose bytes reveal the mismatch, within the limit of 8. Fetch is expected to send the charged block again from
-``redirect_addr``. That block waits for the verifier, because the mismatch lowers the confidence of the entry that predicted
-it, so the same mismatch is never repeated.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 32
+
+   * - Mismatch
+     - ``redirect_addr``
+     - ``dec_kill_tag``
+     - ``dec_kill_straddle``
+   * - Wrong start or straddle
+     - Entry address of the checked block (``{block address, entry byte}``)
+     - Checked block
+     - 0
+   * - Wrong entry byte, previous block's last instruction straddles
+     - Address of that straddling instruction
+     - Previous block
+     - 1
+   * - Wrong entry byte, previous block's last instruction ends inside it
+     - Byte 0 of the checked block
+     - Checked block
+     - 0
+
+A wrong entry byte means that the previous block's straddling instruction was given the wrong length, while the previous
+block's other instructions are right and may have been taken by decode long before the checked block was accepted. Only the
+straddling instruction is therefore removed with the checked block, wherever it is in the block, and decode drops it if it
+has taken it. It is the previous block's instruction whose bytes run past the end of that block. The previous block's other
+instructions are still delivered. Older blocks are still delivered too, and groups of older blocks may be offered in the
+cycle of ``dec_kill``.
+
+The redirect leaves 5 cycles after the acceptance of the block whose bytes reveal the mismatch, within the limit of 8, and no
+instruction that decode took before that acceptance is ever dropped. Fetch is expected to send a start block from
+``redirect_addr``. The mismatch lowers the confidence of the entry that made the wrong prediction, so the same mismatch is
+never repeated. After a wrong start or straddle, and after a wrong entry byte with a straddling previous block, the block
+fetched again reads that entry and waits for the verifier. After a wrong entry byte with a previous block that does not
+straddle, the block fetched again is the checked block, entered at byte 0 as a start block, and it may use its own
+prediction.
 
 Flush
 -----
@@ -336,7 +379,7 @@ Requests that meet
    * - A mismatch and ``fetch_flush`` at the same edge, or a flush at the edge after the mismatch
      - The flush wins. No redirect and no ``dec_kill`` are issued, and every block is dropped.
    * - Two mismatches in one cycle (a wrong entry of block k and a wrong start of block k)
-     - The older charge (block k-1) is taken, which also removes block k.
+     - The wrong entry is taken, with the outcome that the table under `Mismatch and redirect`_ gives for it.
    * - A mismatch update and a full write queue
      - One queue place is kept for mismatch updates, which are never dropped. Other updates are dropped and counted in DROP.
    * - An APB access and the ``clk`` reset
@@ -348,7 +391,8 @@ Requests that meet
    * - An APB access and ``presetn``
      - The access is abandoned and its handshake returns to idle. The ``clk`` side keeps its registers. While ``presetn`` is
        low the requester keeps ``apb_psel`` low, as APB expects, since a transfer still selected in the two ``pclk`` cycles
-       after ``presetn`` falls may be made before the synchronised reset takes hold.
+       after ``presetn`` falls, or three when the first sample is metastable, may be made before the synchronised reset
+       takes hold.
    * - A clear command and traffic
      - As described above. Blocks in flight complete without predictions.
    * - Two APB accesses
@@ -358,18 +402,31 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released asynchronously. Each is synchronised in its own clock
-domain by two flip-flops, and the registers behind it are reset synchronously, so a reset must be held for at least three
-cycles of its clock. ``fetch_ready``, ``dec_valid``, ``redirect_valid`` and ``fill_out_valid`` are gated by ``rst_n``
-directly, so no transfer completes at the edge where the reset is asserted or while it is held. ``apb_pready`` is gated by
-``presetn`` likewise.
+domain by two flip-flops, which synchronise both the assertion and the release, and the registers behind it are reset
+synchronously, so a reset must be held for at least three cycles of its clock. A reset takes hold after the second rising
+edge of its clock at which the pin is low, or the third when the first sample is metastable. From then until the
+synchronised release, ``fetch_ready``, ``dec_valid``, ``dec_slot_valid``, ``dec_kill``, ``redirect_valid`` and
+``fill_out_valid`` are 0, and so are ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` for ``presetn``. No output follows a
+reset pin directly, so every output changes only just after an edge of its own clock.
 
-``rst_n`` alone clears the pipeline, the block buffer, the output stage, the write queue and the counters, restores CTRL, and
-starts the sweep, during which ``fetch_ready`` stays 0. The fill pass-through drops its beats. The APB side keeps running: a
-transfer that overlaps the ``clk`` reset completes with ``pslverr`` as the table above states. A request that is already high
-when the ``clk`` reset ends is answered with an error and no access, and the ``clk`` side then takes no request until it has
-seen the request low.
+When a reset is asserted while the block runs, the ports work as usual in the two or three cycles before it takes hold. A
+block accepted then is dropped by the reset with the other blocks in flight, a group, redirect or fill beat offered then is
+valid, and an APB transfer completed then was served in full. At power-up the synchronisers start in an unknown state, so
+with the reset pins low the outputs listed above are undefined until the second edge of their clock, and the neighbours
+ignore them until then.
 
-``presetn`` alone resets the APB side. The ``clk`` side keeps predicting with its registers unchanged.
+``rst_n`` alone clears the pipeline, the block buffer, the output stage, the write queue and the counters, restores CTRL,
+and starts the sweep, during which ``fetch_ready`` stays 0. The fill pass-through drops its beats. The fill bus has no
+ready, so the L2 side, which shares the core reset, sends no beat while ``rst_n`` is low or in the first three ``clk``
+cycles after it rises, when a beat would be dropped. The APB side keeps running: a transfer that overlaps the ``clk`` reset
+completes with ``pslverr`` as the table above states. A request that is already high when the ``clk`` reset ends is answered
+with an error and no access, and the ``clk`` side then takes no request until it has seen the request low.
+
+``presetn`` alone resets the APB side. The ``clk`` side keeps predicting with its registers unchanged. After ``presetn``
+rises the completer takes no transfer for five ``pclk`` edges (six when the first sample is metastable), and longer while
+the ``clk`` side still answers a transfer that the reset abandoned. It then starts a transfer at the first edge at which
+``apb_psel`` is 1, even when ``apb_penable`` is already 1, so a transfer begun earlier waits in its access phase with
+``apb_pready`` at 0.
 
 In scan shift mode (``scan_mode`` = 1, ``scan_en`` = 1) both clocks run at 10 ns, the reset synchronisers are bypassed and the
 chains shift one bit per cycle from ``scan_in[c]`` to ``scan_out[c]``. Each chain's order, length and polarity are traced

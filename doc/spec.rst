@@ -88,13 +88,15 @@ between edge *n* and edge *n+1*.
      - ``redirect_valid`` after edge 5
 
 A block whose prediction is used offers its first group to decode after edge 4. A block that waits for the verifier is picked
-in stage 4 and offers its first group after edge 6, within the limit of six cycles. A mismatch redirects fetch after edge 5 of
-the block whose bytes reveal it, within the limit of eight.
+in stage 4 and offers its first group after edge 6, within the limit of six cycles. Its straddling instruction goes with its
+last group, because the next block of a back-to-back stream is then in stage 3, and its carry-in select gives the length to
+the pick in the same cycle. A mismatch redirects fetch after edge 5 of the block whose bytes reveal it, within the limit of
+eight.
 
 Each block in flight carries a 4-bit tag, assigned at acceptance from a counter that counts up by one per block and returns to
-the charged block's tag after a kill. The block buffer entry of a block is the low three bits of its tag. At most eight blocks
-are in flight, so the tags of live blocks span at most eight consecutive values and their age order follows from the tag of
-the oldest.
+``kill_tag`` after a kill. The block buffer entry of a block is the low three bits of its tag. At most eight blocks
+are in flight, and with the groups in the pick register and the two output entries the tags in use span at most eleven
+consecutive values, so their age order follows from the tag of the oldest.
 
 Entry byte and carry
 --------------------
@@ -147,11 +149,13 @@ The tagged table provides when its tag matches, and the base table otherwise. A 
 is used only when the mask counter is 3, the entry byte is known and the mask has a start at the entry byte. Its carry, and
 with it the length of the straddling instruction and the next block's entry byte, is used only when the carry counter is 3
 and the carry is a count (0 to 14, not 15). The straddle flag is checked at the block's own compare only when the mask was
-used, because only then has it steered delivery before the verifier. A carry used without the mask is checked by the next
-block's carried-in compare. The straddle flag belongs to the mask because a block that is always followed by a taken branch never
-learns its carry, yet its straddling instruction must be dropped at once to keep the rate. A lookup that finds a pending write to either of its
-entries (in the retrain request stage or in the write queue) is unconfident, which also covers a read and a write of one row
-at the same edge, where the SRAM returns the old word.
+used, because only then has it steered delivery before the verifier. A block whose mask was not used is picked no earlier
+than its own verification, which replaces its straddle flag in that cycle. A carry used without the mask is checked by the
+next block's carried-in compare, whether or not that block's own mask is used. The straddle flag belongs to the mask because
+a block that is always followed by a taken branch never learns its carry, yet its straddling instruction must be dropped at
+once to keep the rate. A lookup that finds a pending write to either of its entries (in the retrain request stage or in the
+write queue) is unconfident, which also covers a read and a write of one row at the same edge, where the SRAM returns the
+old word.
 
 Index and history folding
 -------------------------
@@ -206,10 +210,13 @@ update changes the entry. A trained loop therefore writes nothing. Counters satu
    counter is 3, only its counters are written, the mask counter at 2 and the carry counter at 2 if it was 3, as in the branch
    sequence predictor of "Caching and Predicting Branch Sequences for Improved Fetch Effectiveness", section 3. The mask
    counter alone protects the victim because a block that is always followed by a taken branch never trains its carry.
-6. A mismatch always lowers both counters of the charged block's providing entry by one, in addition to any allocation, so
-   the block fetched again uses neither its mask nor its carry and waits for the verifier. The lowering takes the place of
-   that update's own change to the counter, and is not added to it. This holds with CTRL.TRAIN at 0 too. Its words are
-   priority words. A lookup that met a pending write is never confident, so it never mismatches.
+6. A mismatch always lowers both counters of the entry that made the wrong prediction by one (the checked block's providing
+   entry, or the previous block's for a wrong entry byte), in addition to any allocation, so that entry predicts neither its
+   mask nor its carry until it is trained again. A block fetched again that reads the entry therefore waits for the
+   verifier. After a wrong entry byte whose previous block does not straddle, the block fetched again is the checked block,
+   entered as a start block, so its entry byte is not predicted. The lowering takes the place of that update's own change to
+   the counter, and is not added to it. This holds with CTRL.TRAIN at 0 too. Its words are priority words. A lookup that met
+   a pending write is never confident, so it never mismatches.
 
 The words of one cycle (the previous block's carry, the block's own word, the allocation) enter the retrain request register
 at edge 5 and then the four-place write queue, in that order. The queue writes the oldest word and, when it targets the other
@@ -231,9 +238,12 @@ Block buffer and credits
 ------------------------
 
 The eight-entry block buffer is written at edge 1 from the fetch port registers, into the entry named by the block's tag.
-Each entry learns its starts from the prediction register at edge 2 when the prediction is used, or from the verifier at
-edge 4, and its straddle flag and carry from the used carry prediction, from its own verification (no straddle means carry 0),
-or from the next block's verified entry byte. An entry is freed when its last group leaves the pick.
+Each entry learns its starts from the prediction register at edge 2 when the mask is used, or from the verifier at edge 4.
+Its straddle flag and carry are set at edge 2 from the used mask or carry, replaced at edge 4 by its own verification, and
+replaced again by the next block's verified entry byte. At its verification a block that does not straddle gets flag 0 and
+carry 0. A block that straddles keeps a predicted carry only when the prediction also said that it straddles, with a count,
+and otherwise gets flag 1 with the carry unknown, so that its straddling instruction waits for the next block's entry byte.
+An entry is freed when its last group leaves the pick.
 
 ``fetch_ready`` is a register whose next value is 1 when the occupied entries, the block in the port registers and a block that
 may be accepted at this edge leave room for one more (``buffer_used + s0_valid + fetch_ready <= 7``). It never depends on
@@ -245,26 +255,49 @@ Steering
 --------
 
 Each cycle the pick takes the oldest block with instructions left and its next four starts. It reads the prediction register
-directly, so that a used prediction registered at edge 2 is picked in stage 2. An instruction's length is the distance to the
-next start, and the last instruction's length is ``32 - start`` when it does not straddle and ``32 - start + carry`` when it
-does. The straddling instruction joins the block's last group only when the next block is in the buffer and the carry is
-known. Otherwise the group leaves without it and it follows in a group of its own. A next block that is a start block drops
-it, except after a redirect that removed a sequential next block, whose verified entry byte already gave the carry. The pick
-register holds the 46-byte source of the group (the block followed by the next block's first 14 bytes), so the crossbar in
-stage 3 depends on no buffer entry that may be freed. Each slot's window comes from a five-level byte shifter, and bytes at or
-past the length are zero. The two-entry output stage holds the groups for decode. Its second entry's fill state, registered
-with ``dec_ready``, stalls the pick, so that after ``dec_ready`` falls at most one more group is loaded.
+directly, so that a used prediction registered at edge 2 is picked in stage 2. An instruction's length is the distance to
+the next start, and the last instruction's length is ``32 - start`` when it does not straddle and ``32 - start + carry``
+when it does. The straddling instruction joins the block's last group only when the next block is in the buffer and the
+carry is known. Otherwise the group leaves without it and it follows in a group of its own. The pick takes the flag and the
+carry from the block's buffer entry, including what the entry learns in the same cycle, so a waiting block is delivered on
+its verified flag. A carry that the entry does not know is taken from the next block's entry byte in its verification stage
+3 (the carry-in select, taken by the pick in the same cycle), or from its verified entry byte in its stage 4. A next block
+that is a start block drops the straddling instruction, except after a kill that removed a sequential next block whole,
+whose verified entry byte already gave the carry. The pick register holds the 46-byte source of the group (the block
+followed by the next block's first 14 bytes), so the crossbar in stage 3 depends on no buffer entry that may be freed. Each
+slot's window comes from a five-level byte shifter, and bytes at or past the length are zero. The two-entry output stage
+holds the groups for decode. Its second entry's fill state, registered with ``dec_ready``, stalls the pick, so that after
+``dec_ready`` falls at most one more group is loaded. The pick register and both output entries keep a flag for a group
+whose last slot is a straddling instruction. Slots 1 to 3 of ``dec_slot`` are zeroed by their ``dec_slot_valid`` bits at the
+port, because a slot emptied by a kill keeps its bytes in the register.
 
 Kill, redirect and flush
 ------------------------
 
 The compare in stage 4 gives ``mismatch_prev`` (the entry byte, that is the previous block's carry, was wrong) and
-``mismatch_self`` (the mask at and after the entry byte, or the used straddle flag, was wrong). The kill is their OR, gated by
-the flush register, and ``kill_tag`` is the previous block's tag for ``mismatch_prev`` and the block's own tag otherwise. The
-kill reaches every valid bit of every unit in the same cycle and clears them at edge 5: the port registers, every prediction
-and verification stage, the buffer entries from the charged block on, and output-stage groups of those blocks. At the same
-edge the redirect register takes the charged block's entry address, ``dec_kill`` takes its tag, and the tag counter returns to
-it. ``fetch_ready`` is low in the redirect cycle, and the next block accepted is a start block whatever ``fetch_start`` says.
+``mismatch_self`` (the mask at and after the entry byte, or the used straddle flag, was wrong). ``mismatch_prev`` is checked
+for every sequential block whose entry byte came from the previous block's used carry, whether or not its own mask was used,
+and ``mismatch_self`` only for a block whose mask was used. The kill is their OR, gated by the flush register, and
+``kill_tag`` is the tag of the block in stage 4. The kill reaches every valid bit of every unit in the same cycle and clears
+them at edge 5: the port registers, every prediction and verification stage, the buffer entries from ``kill_tag`` on, and
+the groups of those blocks in the pick, the pick register and both output entries. At the same edge the redirect register
+takes the block's entry address, ``dec_kill`` and ``dec_kill_tag`` are loaded, and the tag counter returns to ``kill_tag``.
+``fetch_ready`` is low in the redirect cycle, and the next block accepted is a start block whatever ``fetch_start`` says.
+
+A wrong entry byte is not charged to the whole previous block, whose older instructions decode may have taken any number of
+cycles before this block came. When the previous block's verified straddle flag is 1, ``kill_straddle`` is set with the
+kill, and only the previous block's straddling instruction is removed with the younger blocks. Steering clears its slot in
+the group being picked, in the pick register and in both output entries (the highest slot valid of a flagged group of tag
+``kill_tag - 1``), removes a group left empty, and never sets the keep flag below, so the start block fetched again drops it
+from the buffer. The redirect register takes the straddling instruction's address, held from the previous block's stage 4,
+``dec_kill_tag`` takes the previous block's tag and ``dec_kill_straddle`` is 1. When the previous block does not straddle,
+its last instruction was delivered as ending inside it, on the flag of its own verification or on a used flag that its own
+compare confirmed, and is right, so only the checked block is removed and fetched again from byte 0.
+
+A kill that removes a sequential block whole while its predecessor is kept sets a keep flag with the block's tag, and the
+block fetched again under that tag is entered in the buffer as a sequential block. Its predecessor's straddling instruction
+is then delivered with the carry that the removed block's verification gave. The flag is cleared when that block is entered,
+and by a flush or a reset, so the first block after either is entered as a start block.
 
 ``fetch_flush`` goes into a register at the west pins. At the edge where it is sampled, the redirect register is not loaded and
 no block is accepted. In the next cycle the flush register is 1. It gates ``dec_valid``, ``dec_slot_valid`` and ``dec_kill``
@@ -1112,20 +1145,75 @@ modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``scan_mode`` ar
 10 ns. In ``func`` both are 0.
 
 Each domain's registers reset synchronously from its own reset synchroniser, because no ASAP7 scan flip-flop has an
-asynchronous reset. ``fetch_ready``, ``dec_valid``, ``redirect_valid`` and ``fill_out_valid`` are gated with the raw
-``rst_n``, and ``apb_pready`` with the raw ``presetn``, so that no transfer completes at the edge where a reset is asserted,
-before the synchronised reset takes hold two edges later. The synchronisers are not scanned and are bypassed by
-``scan_mode``. Clock gates are the kit's ICG cells behind ``ibp_clock_gate``, with the test enable on ``scan_en``. They gate
-only payload registers that have no reset (block buffer data, slot data, fill data, and the macro clocks by their enables).
-Valid bits, pointers, counters and state stay on ungated clocks, so every reset reaches them.
+asynchronous reset. The synchroniser samples the reset pin with two flip-flops of the domain's clock, so both the assertion
+and the release reach the logic as levels of that clock, and no logic reads a raw reset. A reset takes hold after the
+second rising edge at which its pin is sampled low (the third if the first sample is metastable), and the registers take
+their reset values at the next edge. Until then the domain runs as normal. The synchronisers are not scanned and are
+bypassed by ``scan_mode``, which hands the raw resets to the registers in ``shift``.
 
-The ``clk`` reset alone clears the pipeline, the block buffer, the output stage and the write queue, keeps ``fetch_ready`` low
-until the sweep ends, and leaves the APB side running. It also reaches the ``pclk`` domain through a reset synchroniser of its
-own. While it is asserted there, or if it was asserted at any time during a transfer, the APB side ends the transfer with
-``pslverr``, drops its request and ignores the acknowledge and read data. After its reset the ``clk`` side ignores a request
-until it has seen the request low. A ``pclk`` reset alone leaves the ``clk`` side predicting with its control registers
-unchanged, and the four-phase handshake returns to idle. APB address and data are held stable across the handshake and
-crossed as qualified data.
+The transfer outputs are gated with the synchronised reset of their domain: ``fetch_ready``, ``dec_valid``,
+``dec_slot_valid``, ``dec_kill``, ``redirect_valid`` and ``fill_out_valid`` with that of ``rst_n``, and ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` with that of ``presetn``. No transfer therefore completes at the edge where the registers
+behind a port take their reset or while the reset is held, and every output still changes only just after an edge of its
+clock. When ``rst_n`` falls while the block runs, the ports work as usual in the two or three cycles before the synchronised
+assertion. A block accepted in them is dropped by the reset with every other block in flight, and a group, redirect or fill
+beat offered in them is valid. An APB transfer that completes in the matching ``pclk`` cycles after ``presetn`` falls was
+served in full. At power-up the synchroniser flip-flops start unknown, so the gated outputs are undefined until the second
+edge of their clock with the reset pin low, and the neighbours ignore them until then.
+
+Clock gates are the kit's ICG cells behind ``ibp_clock_gate``, with the test enable on ``scan_en``. They gate only payload
+registers that have no reset (block buffer data, slot data, fill data, and the macro clocks by their enables). Valid bits,
+pointers, counters and state stay on ungated clocks, so every reset reaches them.
+
+The ``clk`` reset alone clears the pipeline, the block buffer, the output stage, the write queue and the counters, restores
+CTRL, keeps ``fetch_ready`` low until the sweep ends, and leaves the APB side running. It also reaches the ``pclk`` domain
+through a reset synchroniser of its own, clocked by ``pclk``. The APB side rejects with ``pslverr`` a transfer that starts
+while it sees the ``clk`` reset, and ends with ``pslverr`` a transfer whose request is up when it sees the reset from the
+third ``pclk`` edge after the request rose. A ``clk`` reset shorter than a ``pclk`` cycle may pass between two ``pclk``
+edges unseen, so the ``clk`` side covers it. A request that is already high when its reset ends is answered with an error
+and no access, and the ``clk`` side then takes no request until it has seen the request low. An answer given before the
+reset is held through it, so its data cannot change while the APB side takes it. The outcomes for the requester are listed
+in the interface description.
+
+A ``pclk`` reset alone returns the handshake to idle after three settling edges and leaves the ``clk`` side predicting with
+its control registers unchanged, as long as the requester drops ``apb_psel`` when ``presetn`` falls. A transfer still
+selected at the first two ``pclk`` edges after ``presetn`` falls, or the first three when the first sample is metastable,
+may be made.
+
+The table lists every crossing between the two clocks and from the asynchronous reset pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 40
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - ``rst_n``
+     - pin
+     - ``clk``, ``pclk``
+     - A two-flop reset synchroniser in each domain
+   * - ``presetn``
+     - pin
+     - ``pclk``
+     - A two-flop reset synchroniser
+   * - APB request
+     - ``pclk``
+     - ``clk``
+     - A level from its own flip-flop into a two-flop synchroniser
+   * - APB acknowledge
+     - ``clk``
+     - ``pclk``
+     - A level from its own flip-flop into a two-flop synchroniser
+   * - Address, write flag, write data
+     - ``pclk``
+     - ``clk``
+     - Held while the request is high and read only under the synchronised request
+   * - Read data, error
+     - ``clk``
+     - ``pclk``
+     - Held while the acknowledge is high and taken only under the synchronised acknowledge
 
 Scan
 ----
@@ -1166,6 +1254,29 @@ from west to east.
 Signal routing uses M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, and M8 and M9 straps on a
 21.6 um pitch that are the block's supply pins. The macros' M4 supply pins are joined by the M5 straps.
 
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Its M9 straps continue the chip's top mesh and are
+fed by the flip-chip bumps above the block. Each rail has a row of bumps every 50 um, the ``VSS`` rows halfway between the
+``VDD`` rows, and a bump every 43.2 um along a row, which puts each bump on every second M9 strap of its rail. The block
+therefore sees 15 ``VDD`` and 10 ``VSS`` bumps over its outline, and each 16 um bump pad feeds its strap at three points
+along the pad. The static drop of 3% per rail is the block's own share, from the bumps to the cells, and is judged at the
+sign-off workload's power with each SRAM counted at 1.5 mW on top of its Liberty power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Strap x (um)
+     - Bump rows y (um)
+   * - ``VDD``
+     - 16.88, 60.08, 103.28, 146.48, 189.68
+     - 16.7, 66.7, 116.7
+   * - ``VSS``
+     - 6.08, 49.28, 92.48, 135.68, 178.88
+     - 41.7, 91.7
+
 Timing budgets
 --------------
 
@@ -1198,11 +1309,12 @@ external delay is the period less the budget, counted from the mean clock arriva
      - 5 ns
 
 Every budgeted port meets a register near its pin, through at most a gate or two of logic (the flush into the redirect
-register, the raw reset into the handshake outputs, ``dec_ready`` into the output stage). Ports are driven by
-``BUFx2_ASAP7_75t_L`` and loaded with 10 fF. Each stage from placement through route carries a setup margin on top of the
-40 ps uncertainty, removed step by step so that route closes on the sign-off figure. The margins cover what each later step
-costs: the clock tree's skew and the move from ideal to propagated clocks after placement, the hold buffers and routing
-detours after the tree, and the step from estimated to extracted wires after global route.
+register, the reset and flush gates on the handshake outputs, the slot zeroing on ``dec_slot``, ``dec_ready`` into the
+output stage). Ports are driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF. Each stage from placement through route
+carries a setup margin on top of the 40 ps uncertainty, removed step by step so that route closes on the sign-off figure.
+The margins cover what each later step costs: the clock tree's skew and the move from ideal to propagated clocks after
+placement, the hold buffers and routing detours after the tree, and the step from estimated to extracted wires after global
+route.
 
 .. list-table::
    :header-rows: 1

@@ -1225,20 +1225,40 @@ after global placement.
 Size
 ----
 
-With LANES at 32 the first synthesis (run ``trial-1`` in ``runs/``) gave 64,862 cells and 8,504 flip-flops, against the
-planned 50,000 and 9,500, and the planned size is corrected to that count. Steering takes 28,939 cells, most of them in the
-four slot windows, and the verifier 23,730, most of them in the stage-0 byte classification that all 46 lanes read. The
-standard-cell area is 7,760 um2 with plain flip-flops and 8,380 um2 with scan flip-flops, and the macros take 3,371 um2.
-LANES at 16 is not built: it would pace acceptance to one block in two cycles and put waiting blocks at seven cycles, which
-the rate and latency targets do not allow.
+The RTL is frozen at the synthesis of run ``freeze-1`` in ``runs/``. Later RTL changes need a reason from a report, a
+review or a failing test, and each is recorded with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - At RTL freeze
+   * - Cells after synthesis
+     - 64,654, of which 8,508 flip-flops and 12 macros
+   * - Standard-cell area, plain flip-flops
+     - 7,770 um2
+   * - Standard-cell area, scan flip-flops
+     - 8,458 um2
+   * - Macro area
+     - 3,371 um2
+   * - Taps
+     - 2,875
+   * - Core, for 46% starting utilisation at 1.5 to 1
+     - 197.69 um by 131.76 um (26,048 um2)
+   * - Die, with a 1.08 um margin on each side
+     - 199.85 um by 133.92 um (26,764 um2)
+
+The planned size of 50,000 cells and 9,500 flip-flops is corrected to this count. Steering takes most of the cells, in the
+four slot windows, and the verifier most of the rest, in the stage-0 byte classification that all 46 lanes read. LANES at
+16 is not built: it would pace acceptance to one block in two cycles and put waiting blocks at seven cycles, which the rate
+and latency targets do not allow.
 
 Floorplan
 ---------
 
 The outline is a 1.5 to 1 rectangle sized for 46% starting utilisation, counted on the placed design before the clock tree
-with scan flip-flops, taps and macros over the core. From the synthesised area with the scan swap (8,380 um2), the macros
-(3,371 um2) and about 2,860 taps, the core is 196.8 um by 131.2 um (25,830 um2), and ``trial-1`` placed at 46.1%. Data flows
-from west to east.
+with scan flip-flops, taps and macros over the core. The core and die at RTL freeze are given under `Size`_, and
+``freeze-1`` placed at 46.6%. Data flows from west to east.
 
 - The twelve macros form a block of four columns and three rows at the centre, 63.4 um by 104.9 um. Columns face in pairs, MY
   on the left and R0 on the right, so each pair's pins (all on the macro's left edge, on M4) face a shared channel of 14 um

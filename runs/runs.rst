@@ -79,3 +79,13 @@ last column.
      - 34,170 after iteration 0
      - 12,746
      - ``drt-1.rst``
+   * - trial-3
+     - 4b96a81
+     - detailed route, second iteration (stopped)
+     - +15.6 (estimate)
+     - 0
+     - +4.8 SS, -2.7 FF
+     - 0
+     - 23,633 after iteration 0
+     - 12,760
+     - ``trial-3.rst``

@@ -55,15 +55,15 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=cold +seed=1",
-      "+test=mismatch,late_carry +seed=1",
+      "+test=mismatch,late_carry,carry_only +seed=1",
       "+test=straddle,wait_straddle,loop_straddle +seed=1",
       "+test=branch +seed=1",
       "+test=backpressure,kill_straddle +seed=1",
       "+test=flush +seed=1",
       "+test=fill +seed=1",
-      "+test=apb +seed=1",
+      "+test=apb,train_off +seed=1",
       "+test=reset,reset_phases +seed=1",
-      "+test=preset +seed=1",
+      "+test=preset,preset_phases +seed=1",
       "+test=clear +seed=1"
     ]
   },

@@ -304,8 +304,8 @@ changed documents alone. A further fault was found while the documents were sett
      - None needed in the RTL: a waiting block is picked no earlier than its own verification, which replaces the flag,
        and keeps a predicted carry only when the prediction also said it straddles. The documents now state which
        source wins.
-     - ``test=mismatch`` and ``test=straddle`` (every delivered length is checked against the model). No directed run
-       builds this exact pair.
+     - ``test=carry_only``: a waiting block whose used carry 0 meets a straddle and whose used carry 3 meets none. One
+       straddle kill and one kill from byte 0 of the next block, with every length checked.
    * - D2
      - The ``dec_kill`` text could be read as keeping the younger blocks when ``dec_kill_straddle`` is 1.
      - minor
@@ -346,4 +346,5 @@ changed documents alone. A further fault was found while the documents were sett
        used the same carry, and the kill repeated without end.
      - serious
      - A wrong entry byte always sends the lowering word of the previous block's entry, as a priority word.
-     - None yet: no directed run holds CTRL.TRAIN at 0 through a wrong entry byte. Listed as open.
+     - ``test=train_off``: with CTRL.TRAIN at 0 the wrong entry byte is killed once and the refetched block waits. With
+       the old condition the kill repeats every eight cycles.

@@ -205,8 +205,11 @@ A slot holds the instruction's bytes and its length:
    * - ``[123:120]``
      - Length in bytes, 1 to 15.
 
-Slots that ``dec_slot_valid`` marks empty are 0. When ``dec_valid`` is 0, ``dec_slot``, ``dec_addr`` and ``dec_tag`` are
-undefined. A group is taken at an edge where ``dec_valid`` and ``dec_ready`` are 1. A group that is offered stays unchanged
+Slots that ``dec_slot_valid`` marks empty are 0. While ``dec_valid`` is 0, ``dec_addr``, ``dec_tag`` and slot 0 of
+``dec_slot`` hold their values and slots 1 to 3 are 0, except in the cycle of ``dec_kill``, the two cycles after an edge at
+which ``fetch_flush`` is sampled 1 and the first two cycles in which the core reset holds, when they may take the values of
+a group that the kill, flush or reset removed (in the first flush cycle and the first reset cycle slots 1 to 3 may show its
+bytes too). From power-up they are undefined until the first group is offered. A group is taken at an edge where ``dec_valid`` and ``dec_ready`` are 1. A group that is offered stays unchanged
 until it is taken, unless a kill or a flush removes it. A kill with ``dec_kill_straddle`` instead removes only the last
 instruction of a group that ends with the straddling instruction of block ``dec_kill_tag``: its highest ``dec_slot_valid``
 bit falls and that slot reads 0, and a group left without instructions is removed.
@@ -293,7 +296,8 @@ APB follows the AMBA APB protocol with ``pready`` and ``pslverr``. A transfer co
 ``apb_pready`` is 1, some cycles after it starts, because the request crosses into the ``clk`` domain and the answer crosses
 back. ``apb_paddr`` is a byte address, and registers are 32 bits at word addresses. An access to an address that is not in the
 table, a write to a read-only register, or an access with ``apb_paddr[1:0]`` other than 0 completes with ``apb_pslverr`` = 1
-and has no effect. ``apb_prdata`` is 0 except in the cycle in which a read completes without error.
+and has no effect. ``apb_prdata`` is 0 except in a cycle in which ``apb_pready`` is 1 for a read without error, which includes the answer
+to a read that ``presetn`` abandoned in the two or three ``pclk`` cycles before the reset takes hold.
 
 .. list-table::
    :header-rows: 1

@@ -1,11 +1,19 @@
-.PHONY: cts route final gds views
+.PHONY: cts route eco final gds views
 cts: $(BUILD)/4_1_cts.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
 # each stage's summary line, with its run time, replaces the stage's earlier line in summary.txt
 timed_stage = start=$$(date +%s); $(call stage,$(1)); \
+	sed -i '/^summary $(1):/d' $(BUILD)/summary.txt 2>/dev/null; \
+	grep '^summary $(1):' $(BUILD)/$(1).log | sed "s/$$/, run time $$(( $$(date +%s) - start )) s/" >> $(BUILD)/summary.txt
+
+# detailed routing and the ECO run at their own pinned thread count, which fixes their result
+ROUTE_CORES ?= 12
+route_stage = start=$$(date +%s); $(STAGE_ENV) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/$(1).tcl \
+	> $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }; \
 	sed -i '/^summary $(1):/d' $(BUILD)/summary.txt 2>/dev/null; \
 	grep '^summary $(1):' $(BUILD)/$(1).log | sed "s/$$/, run time $$(( $$(date +%s) - start )) s/" >> $(BUILD)/summary.txt
 
@@ -24,11 +32,17 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/.global_route.hash
 $(BUILD)/.detail_route.hash: $(BUILD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(BUILD)/5_1_grt.odb flow/detail_route.tcl $(STAGE_COMMON)
 $(BUILD)/5_2_route.odb: $(BUILD)/.detail_route.hash
-	$(call timed_stage,detail_route)
+	$(call route_stage,detail_route)
+
+# repair of the last misses on the extracted routed design, and its incremental route
+$(BUILD)/.eco.hash: $(BUILD)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_2_route.odb flow/eco.tcl $(STAGE_COMMON)
+$(BUILD)/5_3_eco.odb: $(BUILD)/.eco.hash
+	$(call route_stage,eco)
 
 # filler, final database, DEF and netlist
-$(BUILD)/.finish.hash: $(BUILD)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/5_2_route.odb flow/finish.tcl $(STAGE_COMMON)
+$(BUILD)/.finish.hash: $(BUILD)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_3_eco.odb flow/finish.tcl $(STAGE_COMMON)
 $(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/.finish.hash
 	$(call timed_stage,finish)
 

@@ -1,12 +1,22 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_libraries
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 
-# plain filler only: decap placed after routing can break spacing to the wires
+# a net that shares its name with an instance (the tree's macro and slew buffers) takes a suffix, because a Verilog
+# netlist has one name space for both
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
+# plain filler only, of both Vt flavours since a gap beside an SLVT cell needs its implant; decap placed after routing
+# can break spacing to the wires
 set fillers {}
 foreach name $::tech(fillers) {
-  if {[string match FILLER* $name] && [string match *_L $name]} {
+  if {[string match FILLER* $name]} {
     lappend fillers $name
   }
 }

@@ -9,7 +9,7 @@ foreach lib $::tech(libs_$corner) {
   read_liberty $lib
 }
 read_db $build/final.odb
-read_spef $build/5_2_route.spef
+read_spef $build/5_3_eco.spef
 
 # the sign-off constraints as they stand, with the tree built
 set ::clock_tree_built 1
@@ -24,6 +24,6 @@ if {$corner eq "slow"} {
   write_sdc -no_timestamp $views/ibp_func.sdc
   write_abstract_lef -bloat_occupied_layers $views/ibp.lef
   file copy -force $build/final.v $views/ibp.v
-  file copy -force $build/5_2_route.spef $views/ibp.spef
+  file copy -force $build/5_3_eco.spef $views/ibp.spef
   file copy -force $build/final.gds $views/ibp.gds
 }

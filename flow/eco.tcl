@@ -1,0 +1,122 @@
+source [file join [file dirname [info script]] common.tcl]
+
+define_corners slow fast
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+foreach corner {slow fast} {
+  foreach lib $::tech(libs_$corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints func
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_2_route.spef
+}
+set block [ord::get_db_block]
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+
+proc worst {} {
+  return [list [sta::time_sta_ui [sta::worst_slack_scene $::slow max]] [sta::time_sta_ui [sta::worst_slack_scene $::slow min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $::fast min]]]
+}
+lassign [worst] setup hold_slow hold_fast
+puts [format "before the ECO: setup %.1f (SS), hold %.1f (SS) %.1f (FF)" $setup $hold_slow $hold_fast]
+
+# cells and connections as routed, so that every net whose pins changed, moved or were resized can be found afterwards
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# repair on the extracted parasitics of the routed design; the 5 ps margins cover the step from this extraction to
+# sign-off's own
+set eco_margin 5
+set edits 0
+if {$setup < $eco_margin || $hold_slow < $eco_margin || $hold_fast < $eco_margin} {
+  set_routing_layers -signal M2-$route(max_layer) -clock M5-$route(max_layer)
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_margin -max_utilization $place(max_utilisation)
+  repair_hold $eco_margin
+
+  # cells that kept their master are locked while the new and resized ones are legalised, so that little is rerouted
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set changed {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND} && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+      dict set changed $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      incr edits
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "cells added, resized or moved: $edits; nets rerouted: [dict size $changed]"
+  global_route -end_incremental
+  detailed_route -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+if {[check_antennas -report_file $build/5_3_antennas.rpt]} {
+  error "antenna violations after the ECO"
+}
+if {![design_is_routed]} {
+  error "unrouted nets after the ECO"
+}
+finish_stage 5_3_eco.odb
+
+# extracted again, with the database written first since extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_eco.spef
+}
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+lassign [worst] setup hold_slow hold_fast
+puts [format "summary eco: extracted setup WNS %.1f TNS %.1f (SS), hold WNS %.1f (SS) %.1f (FF), cells edited %d, area %.0f um2" \
+  $setup [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] $hold_slow $hold_fast $edits \
+  [expr {[rsz::design_area] * 1e12}]]

@@ -31,8 +31,10 @@ set_input_delay 0 -clock pclk [get_ports presetn]
 # rst_n and presetn are asynchronous and enter reset synchronisers (every register in shift, through the bypass);
 # one core cycle bounds their skew across the die
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# in shift, presetn reaches the APB outputs through the synchroniser bypass; that path keeps the 4 ns APB output budget
-set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# in shift the synchroniser bypass carries both resets to the gated handshake outputs, which the tester ignores; those
+# paths keep the shift cycle's output budget rather than the one-cycle bound above
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}] \
+  -to [get_ports {apb_prdata[*] apb_pready apb_pslverr fetch_ready dec_valid dec_slot_valid[*] dec_kill redirect_valid fill_out_valid}]
 # asynchronous reset inputs have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

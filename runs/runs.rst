@@ -89,3 +89,23 @@ last column.
      - 23,633 after iteration 0
      - 12,760
      - ``trial-3.rst``
+   * - freeze-1
+     - 7acf59b
+     - GDS, after the ECO
+     - +23.3
+     - 0
+     - +5.2 SS, +4.2 FF
+     - 0
+     - 0 (router), 6,655 (deck, ``signoff-1``)
+     - 12,864
+     - ``freeze-1.rst``
+   * - signoff-1
+     - 7acf59b
+     - whole sign-off of ``freeze-1``
+     - +23.3
+     - 0
+     - -1.2 SS, +1.3 FF
+     - 0
+     - 6,655 in two rules
+     - 12,864
+     - ``signoff-1.rst``

@@ -1234,7 +1234,7 @@ review or a failing test, and each is recorded with it.
    * - Figure
      - At RTL freeze
    * - Cells after synthesis
-     - 64,654, of which 8,508 flip-flops and 12 macros
+     - 64,642 standard cells, of which 8,508 flip-flops, and 12 macros
    * - Standard-cell area, plain flip-flops
      - 7,770 um2
    * - Standard-cell area, scan flip-flops

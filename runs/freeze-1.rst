@@ -55,6 +55,10 @@ buffers and resized the rest (199 cells), and rerouted their 398 nets in four it
     SCAN PASS (16 chains on the final database, 593 bits)
     PASS check_reset_outputs: no output port follows rst_n or presetn in func
 
+The reset-to-output check fails on the trial netlist, whose outputs were gated by the raw reset pins::
+
+    FAIL check_reset_outputs: 9 outputs follow a raw reset: apb_pready {dec_slot_valid[0]} {dec_slot_valid[1]} {dec_slot_valid[2]} {dec_slot_valid[3]} dec_valid fetch_ready fill_out_valid redirect_valid
+
 The stage-margin result holds. The RC correlation does not: the global-route estimate is higher than the extracted delay
 on 480 of the 500 endpoints, by 2.2% at the median, and the 48 endpoints over 5% are all paths into output ports (44 of them
 ``dec_slot`` bits, then ``scan_out[0]``, ``dec_tag[2]``, ``fill_out_valid`` and ``fetch_ready``), estimated 40 to 105 ps

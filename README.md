@@ -19,7 +19,7 @@ review or a failing test. The outline below is fixed from that synthesis.
 
 | Figure | At RTL freeze |
 |---|---|
-| Cells after synthesis | 64,654 (8,508 flip-flops, 12 macros) |
+| Cells after synthesis | 64,642 standard cells (8,508 flip-flops) and 12 macros |
 | Standard-cell area, plain and with scan flip-flops | 7,770 um2 and 8,458 um2 |
 | Macro area | 3,371 um2 |
 | Taps | 2,875 |
@@ -40,7 +40,7 @@ since corrected. Figures come from that run unless a row names another.
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | +23.3 ps setup slack | `signoff-1` |
 | Hold at SS and FF, 8 ps uncertainty | 0 | -1.2 ps at SS on one scan input (pending), +1.3 ps at FF | `signoff-1` |
 | Scan shift at 10 ns | every chain | 16 chains shift through the final database | `make scan-test` |
-| Synthesised cells | 150,000 (1.5 times the lock's 100,000) | 64,654 | `freeze-1` |
+| Synthesised cells | 150,000 (1.5 times the lock's 100,000) | 64,642 (`synth_cells`) | `signoff-1` |
 | Starting utilisation | 46% | 46.6% | `freeze-1` |
 | Outline | 1.5 to 1 | 199.85 x 133.92 um die | `freeze-1` |
 | SLVT share | at most 28% of cells | 12.8% | `make vt-check` on `freeze-1` |

@@ -10,7 +10,7 @@ ibp,hold_slack_ns,-0.001206
 ibp,max_delays_ns,11.25
 ibp,period_ns,1.25
 ibp,power_mw,39.7882
-ibp,setup_slack_ns,-4.15906
+ibp,setup_slack_ns,0.023304
 ibp,synth_cells,64642
 ibp,timed_endpoints,39761
 ibp,wire_length_um,561799

@@ -89,7 +89,7 @@ margin-check:
 # the whole sign-off from a clean checkout: the command, then the project's own checks, each run even when another fails
 signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/ibp.toml --out build/signoff/ibp || status=1; \
+	signoff run signoff/ibp.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/ibp || status=1; \
 	tests/reset_x/run.sh || status=1; \
 	SCAN_ODB=$(BUILD)/final.odb tests/scan/run.sh || status=1; \
 	ODB=$(BUILD)/final.odb TECH_DIR=$(TECH) $(OPENROAD) scripts/check_vt.tcl || status=1; \

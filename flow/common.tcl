@@ -239,6 +239,24 @@ proc clock_leaf {inst} {
   return [[$driver getInst] getName]
 }
 
+# the net that a scan input reaches the logic on: the output of its port buffer once the ports are buffered, so that a
+# chain stitched again after the tree keeps the buffer between the port and its first flop
+proc port_input_net {bterm} {
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [output_net $inst Y]
+      if {$output ne "NULL"} {
+        return $output
+      }
+    }
+  }
+  return $net
+}
+
 # chains by clock domain, with each domain's flops ordered by name, by a snake over the die (location), or by clock
 # leaf (leaf); by leaf, the leaves follow the snake and each leaf's flops follow it too, so that neighbours in a chain
 # mostly share a leaf and the shift paths see little skew
@@ -299,7 +317,7 @@ proc stitch_chains {order} {
       if {![llength $members]} {
         error "scan chain $chain on $domain is empty"
       }
-      set previous [[$block findBTerm "$scan(in_port)\[$chain\]"] getNet]
+      set previous [port_input_net [$block findBTerm "$scan(in_port)\[$chain\]"]]
       set previous_leaf ""
       foreach inst $members {
         set leaf [clock_leaf $inst]

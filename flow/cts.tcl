@@ -60,11 +60,14 @@ detailed_placement
 # the clk pin sits at the middle of the south edge and the tree's top level at the centre of the registers, so the
 # trunk rises from the pin towards the core centre; the macros' back-to-back columns cover the centre line itself, so
 # the top buffer lands in the nearest pin channel. The tree is routed on M5 to M7 and estimated with M5's RC (rc.tcl).
+# The tree's nets keep the default width and spacing: under the double-spacing rule the routed upper levels had 25 to
+# 30% less capacitance than the per-layer estimate, which counts neighbours at minimum spacing, and the clock's
+# estimated arrival came out 40 ps late (run freeze-2).
 set_routing_layers -clock M5-$route(max_layer) -signal M2-$route(max_layer)
 set_max_transition $cts(max_clock_slew) -clock_path [all_clocks]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size $cts(sink_cluster_size) \
-  -sink_clustering_max_diameter $cts(sink_cluster_diameter) -balance_levels -repair_clock_nets
+  -sink_clustering_max_diameter $cts(sink_cluster_diameter) -balance_levels -repair_clock_nets -apply_ndr none
 
 # each macro's two clock gates hang on the register tree through a buffer of their own beside them, first from the net
 # that drives the nearest register leaf; a macro whose clock pin then arrives later than the registers' mean latency

@@ -93,7 +93,7 @@ load_ff = 10
 [[fault]]
 name = "scan_si_cross"
 build = "FAULT_IN=$build/place.odb FAULT_OUT=$build/place.odb openroad -no_init -no_splash -threads 4 -exit tests/faults/scan_si_cross.tcl"
-command = "tests/scan/run.sh"
+command = "SCAN_ODB=$build/place.odb tests/scan/run.sh"
 says = "SCAN FAIL"
 needs = ["$build/place.odb"]
 

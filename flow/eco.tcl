@@ -28,6 +28,45 @@ proc worst {} {
 lassign [worst] setup hold_slow hold_fast
 puts [format "before the ECO: setup %.1f (SS), hold %.1f (SS) %.1f (FF)" $setup $hold_slow $hold_fast]
 
+# the incremental detailed route; a route that stops on a pin without an access point, on a net that the ECO did not
+# touch, runs again with that net's wires destroyed too, at most four times and never twice for one pin
+proc route_eco {build} {
+  set block [ord::get_db_block]
+  set seen {}
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+      lappend pins $pin
+    }
+    if {![llength $pins]} {
+      error "detailed route of the ECO failed: $message"
+    }
+    foreach pin $pins {
+      if {$pin in $seen} {
+        error "detailed route of the ECO failed again on $pin without an access point"
+      }
+      lappend seen $pin
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "detailed route of the ECO stopped on $pin, which names no connected pin"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "ECO route attempt $attempt stopped on $pin without an access point: net [[$iterm getNet] getName] is routed again"
+    }
+  }
+  error "detailed route of the ECO failed in four attempts"
+}
+
 # cells and connections as routed, so that every net whose pins changed, moved or were resized can be found afterwards
 proc net_pins {net} {
   set pins {}
@@ -205,7 +244,7 @@ if {$setup < $eco(setup_margin) || $hold_slow < $eco(hold_margin) || $hold_fast 
   }
   puts "cells added, resized or moved: $edits; nets rerouted: [dict size $changed]"
   global_route -end_incremental
-  detailed_route -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  route_eco $build
 }
 
 if {[check_antennas -report_file $build/5_3_antennas.rpt]} {

@@ -422,9 +422,12 @@ and ``eco-2`` reran the ECO stage of ``freeze-2`` with the fixes of K4 and K9.
        clock nets, on sparse M5 to M7 and partly under the tree's double-spacing rule, are estimated with 12 to 30% more
        capacitance than routed, so every clock arrival is estimated about 40 ps late.
      - minor
-     - Open: the next run builds the tree without the non-default rule or gives the clock nets' estimate their own
-       spacing. The layer RC stays as the set-up derives it.
-     - ``make rc-check`` on ``freeze-2``: 126 of 500 over 5%, open.
+     - Measured on the route of ``freeze-2``, per clock net, the set-up's layer capacitance times the routed length
+       against the extracted wire capacitance: the 53 nets under the double-spacing rule came out 35% high, the 882
+       others 6% high. The tree is now built with ``-apply_ndr none``, so its wires have the neighbours that the layer
+       capacitance counts. The layer RC stays as the set-up derives it.
+     - ``make rc-check`` on ``freeze-2``: 126 of 500 over 5%. On ``freeze-3``: none over, median 1.05%, worst 4.62%.
+       Detailed routing also fell from 90 to 27 minutes and from 28.3 to 13.6 GB.
    * - K8
      - The stage-margin result must still hold with the changed tree and repair.
      - note
@@ -434,6 +437,6 @@ and ``eco-2`` reran the ECO stage of ``freeze-2`` with the fixes of K4 and K9.
      - Three scan inputs meet their chain's first flip-flop with no buffer, found by ``signoff-2``: the chains are
        stitched again after the tree onto the port's own net, past the port buffer that placement added.
      - minor
-     - The ECO gives every input port that meets logic directly a buffer at its pin. The stitch itself still starts
-       from the port's net, which the next change to the tree stage should correct.
-     - ``signoff-2``: three ports. ``eco-2`` and ``signoff-3``: none.
+     - The ECO gives every input port that meets logic directly a buffer at its pin. The stitch now starts from the
+       output of the scan input's port buffer, so the tree stage keeps the buffer in the chain.
+     - ``signoff-2``: three ports. ``eco-2`` and ``signoff-3``: none, by the ECO's buffers. ``freeze-3``: PORTBUF_FREEZE3

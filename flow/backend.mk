@@ -47,7 +47,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/.detail_route.hash
 
 # repair of the last misses on the extracted routed design, and its incremental route
 $(BUILD)/.eco.hash: $(BUILD)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/5_2_route.odb flow/eco.tcl $(STAGE_COMMON)
+	@$(STAMP) $@ $(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl $(STAGE_COMMON)
 $(BUILD)/5_3_eco.odb: $(BUILD)/.eco.hash
 	$(call route_stage,eco)
 	-$(call clock_report,5_3_eco.odb,$(BUILD)/5_3_eco.spef,eco,slow)

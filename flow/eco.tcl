@@ -28,43 +28,37 @@ proc worst {} {
 lassign [worst] setup hold_slow hold_fast
 puts [format "before the ECO: setup %.1f (SS), hold %.1f (SS) %.1f (FF)" $setup $hold_slow $hold_fast]
 
-# the incremental detailed route; a route that stops on a pin without an access point, on a net that the ECO did not
-# touch, runs again with that net's wires destroyed too, at most four times and never twice for one pin
-proc route_eco {build} {
-  set block [ord::get_db_block]
-  set seen {}
+set ::eco_route_script [file join [file dirname [info script]] eco_route.tcl]
+# the incremental detailed route runs in sessions of its own (flow/eco_route.tcl), since a router that stops on an
+# error does not recover within one session. A route that stops on a pin without an access point, on a net that the
+# ECO did not touch (DRT-1231), runs again with that pin's net rerouted too, at most four times and never twice for
+# one pin. The last session writes the stage's database, extraction and summary.
+proc route_eco {build edits} {
+  set pins {}
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set log [utl::teeStringEnd]
+    set log $build/eco_route_$attempt.log
+    set failed [catch {exec env ECO_EDITS=$edits ECO_REROUTE_PINS=[join $pins \n] openroad -no_init -no_splash \
+      -threads [ord::thread_count] -exit $::eco_route_script > $log 2>@1}]
+    set file [open $log]
+    set text [read $file]
+    close $file
+    puts $text
     if {!$failed} {
       return
     }
-    set pins {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+    set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $found]} {
+      error "the ECO's route failed (attempt $attempt, $log)"
+    }
+    foreach {match pin} $found {
+      if {$pin in $pins} {
+        error "the ECO's route stopped again on $pin without an access point ($log)"
+      }
       lappend pins $pin
-    }
-    if {![llength $pins]} {
-      error "detailed route of the ECO failed: $message"
-    }
-    foreach pin $pins {
-      if {$pin in $seen} {
-        error "detailed route of the ECO failed again on $pin without an access point"
-      }
-      lappend seen $pin
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "detailed route of the ECO stopped on $pin, which names no connected pin"
-      }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "ECO route attempt $attempt stopped on $pin without an access point: net [[$iterm getNet] getName] is routed again"
+      puts "ECO route attempt $attempt stopped on $pin without an access point: its net is routed again"
     }
   }
-  error "detailed route of the ECO failed in four attempts"
+  error "the ECO's route failed in four attempts"
 }
 
 # cells and connections as routed, so that every net whose pins changed, moved or were resized can be found afterwards
@@ -244,27 +238,6 @@ if {$setup < $eco(setup_margin) || $hold_slow < $eco(hold_margin) || $hold_fast 
   }
   puts "cells added, resized or moved: $edits; nets rerouted: [dict size $changed]"
   global_route -end_incremental
-  route_eco $build
 }
-
-if {[check_antennas -report_file $build/5_3_antennas.rpt]} {
-  error "antenna violations after the ECO"
-}
-if {![design_is_routed]} {
-  error "unrouted nets after the ECO"
-}
-finish_stage 5_3_eco.odb
-
-# extracted again, with the database written first since extraction drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_3_eco.spef
-}
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
-lassign [worst] setup hold_slow hold_fast
-puts [format "summary eco: extracted setup WNS %.1f TNS %.1f (SS), hold WNS %.1f (SS) %.1f (FF), cells edited %d, area %.0f um2" \
-  $setup [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] $hold_slow $hold_fast $edits \
-  [expr {[rsz::design_area] * 1e12}]]
+write_db $build/5_3_eco_edit.odb
+route_eco $build $edits

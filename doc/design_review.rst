@@ -354,7 +354,8 @@ Sign-off misses of freeze-1
 
 Run ``freeze-1`` reached GDS and its sign-off (``signoff-1``) failed on eight classes. Each was traced to its cause before
 the next run, ``freeze-2``, which carries every fix below on the frozen RTL. K9 was found by the sign-off of that run,
-and ``eco-2`` reran the ECO stage of ``freeze-2`` with the fixes of K4 and K9.
+and ``eco-2`` reran the ECO stage of ``freeze-2`` with the fixes of K4 and K9. K10 was found by the sign-off of
+``eco-2`` and K11 by the ECO of ``freeze-3``, which carries the fixes of K7 and K9 from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -440,3 +441,20 @@ and ``eco-2`` reran the ECO stage of ``freeze-2`` with the fixes of K4 and K9.
      - The ECO gives every input port that meets logic directly a buffer at its pin. The stitch now starts from the
        output of the scan input's port buffer, so the tree stage keeps the buffer in the chain.
      - ``signoff-2``: three ports. ``eco-2`` and ``signoff-3``: none, by the ECO's buffers. ``freeze-3``: PORTBUF_FREEZE3
+   * - K10
+     - The planted fault ``scan_si_cross`` went uncaught in ``signoff-3``: that run named the build folder by an
+       absolute path, so the fault crossed two scan inputs in the real database while the scan test read the
+       project's default database, which was undamaged.
+     - minor
+     - The fault's command names the database that its build step damages (``SCAN_ODB=$build/place.odb``), and
+       whole sign-off runs use the project's own build folder.
+     - ``signoff-3``: fault missed. SIGNOFF4_FAULTS
+   * - K11
+     - The ECO's detailed route stopped with DRT-1231 on ``u_verify/lane[2].u_lane/_091_/B``, a pin without an access
+       point, on a cell and a net that the ECO had not touched. Routing again in the same session passed the pin but
+       kept 192 shorts through 64 iterations.
+     - serious
+     - The ECO writes its edited database and routes it in a session of its own (``flow/eco_route.tcl``); a route
+       that stops on a pin without an access point runs again in a new session with that pin's net rerouted, never
+       twice for one pin. The route's summary counts the router's markers.
+     - ``freeze-3``: the second session routed clean in four iterations.

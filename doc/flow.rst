@@ -210,9 +210,9 @@ slack and run time to ``summary.txt``.
      - ``5_1_grt.odb``
      - ``5_2_route.odb``, ``5_2_route.spef``, the same endpoints extracted
    * - ECO (``eco``)
-     - ``eco.tcl``
+     - ``eco.tcl``, then ``eco_route.tcl`` in sessions of its own
      - ``5_2_route.odb``
-     - ``5_3_eco.odb``, ``5_3_eco.spef``
+     - ``5_3_eco_edit.odb``, ``5_3_eco.odb``, ``5_3_eco.spef``
    * - Finish (``final``)
      - ``finish.tcl``
      - ``5_3_eco.odb``
@@ -242,7 +242,14 @@ not stamped on the kit itself, so a changed kit needs ``make clean``. The views 
 The ECO stage reads the extracted route, lists the nets over the slew limit and the input ports that meet logic with no
 buffer, and fixes both before the incremental route starts, because from then on the timer sees estimated wires again:
 each slow net's loads are grouped, up to four within 20 um, each group behind a BUFx4f, and each bare port gets a BUFx2 at
-its pin. Design-rule, setup and hold repair follow with the stage's margins.
+its pin. Design-rule, setup and hold repair follow with the stage's margins. The edited cells are legalised with every
+unchanged cell locked, the wires of every net whose pins changed or moved are destroyed, and the incremental global
+route ends; the stage then writes ``5_3_eco_edit.odb`` and routes it in a session of its own (``eco_route.tcl``), which
+also writes the stage's database, extraction and summary. When the router stops on a pin without an access point
+(DRT-1231), as it did in run ``freeze-3`` on a cell that the ECO had not touched, a new session routes the edited
+database again with that pin's net rerouted too, up to four times and never twice for one pin. A router that has
+stopped on an error does not recover within its own session: run ``freeze-3`` kept 192 shorts through 64 iterations
+that way.
 
 Detailed routing and the ECO run at their own thread count (``ROUTE_CORES``, 14) and the other stages at ``NUM_CORES``
 (10). The router's result depends on its thread count, so a run repeats only at the same counts.
@@ -290,11 +297,15 @@ endpoints at SS must lie within 5% of the same endpoints' extracted delay after 
 extracted WNS at SS after route must be no worse than the post-tree WNS less the tree's 50 ps, and no more than 40 ps
 better (``make margin-check``).
 
-In run ``freeze-2`` the margin result held and the correlation did not. The extracted WNS after route was +34.3 ps
-against a window of +12.3 to +52.3 ps from the post-tree +62.3 ps. Of the 500 endpoints, 126 were over 5% (worst 9.4%,
-median 4.4%). The data paths agree within about 1 ps, and the difference is the clock network, whose nets the estimate
-gives 12 to 30% more capacitance than the route has, so that every clock arrival is estimated about 40 ps late.
-``runs/freeze-2.rst`` records these figures and the stage-by-stage comparison.
+In run ``freeze-3`` both hold. Of the 500 endpoints none is over 5%: the median error is 1.05% and the worst 4.62%
+(``dec_slot_valid[3]``, 812.8 ps estimated against 777.0 ps extracted). The extracted WNS after route is +29.9 ps,
+inside +12.3 to +52.3 ps from the post-tree +62.3 ps. ``runs/freeze-3.rst`` records both.
+
+In run ``freeze-2`` the margin result held and the correlation did not: 126 endpoints were over 5% (worst 9.4%, median
+4.4%), while the data paths agreed within about 1 ps. Each clock net's layer capacitance times its routed length came
+out 35% over its extracted wire capacitance on the 53 nets under the tree's double-spacing rule, and 6% over on the 882
+others, so every clock arrival was estimated about 40 ps late. The tree is now built without that rule, and the layer
+RC is unchanged.
 
 Views and release
 -----------------

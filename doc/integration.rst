@@ -119,10 +119,10 @@ registers see the edge that the port budgets assume, which means the top level b
 block's insertion delay.
 
 The Liberty views carry each clock's earliest and latest register arrival from the pin as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, and those are the figures of a given release. Run ``freeze-2`` measured these on the
+``max_clock_tree_path`` arcs, and those are the figures of a given release. Run ``freeze-3`` measured these on the
 extracted route, from the clock pin to the registers' clock pins:
 
-.. list-table:: Insertion delay and skew (run ``freeze-2``, extracted)
+.. list-table:: Insertion delay and skew (run ``freeze-3``, extracted)
    :header-rows: 1
 
    * - Clock, corner
@@ -131,24 +131,24 @@ extracted route, from the clock pin to the registers' clock pins:
      - Skew
      - Macro clock pins
    * - ``clk``, SS
-     - 264.8 to 361.8 ps
-     - 324.7 ps
-     - 97.0 ps
-     - 268.4 to 295.2 ps
+     - 292.1 to 390.7 ps
+     - 354.6 ps
+     - 98.6 ps
+     - 286.5 to 328.6 ps
    * - ``clk``, TT
-     - 193.3 to 272.0 ps
-     - 240.1 ps
-     - 78.7 ps
-     - 195.7 to 211.4 ps
+     - 210.5 to 288.6 ps
+     - 258.8 ps
+     - 78.1 ps
+     - 203.8 to 233.0 ps
    * - ``pclk``, SS
-     - 79.6 to 83.0 ps
-     - 80.8 ps
-     - 3.4 ps
+     - 78.9 to 82.0 ps
+     - 80.0 ps
+     - 3.1 ps
      -
    * - ``pclk``, TT
-     - 58.2 to 61.6 ps
-     - 59.5 ps
-     - 3.4 ps
+     - 57.7 to 60.8 ps
+     - 58.8 ps
+     - 3.2 ps
      -
 
 The top level balances its own ``clk`` sinks against the mean, since the port budgets count from it.

@@ -1224,6 +1224,8 @@ beside its macro clock pin and hung on the register tree through a buffer of its
 the macro pin arrives no later than the registers' mean latency plus 10 ps. The read path from a macro into steering is
 the block's longest, so the macros are never clocked later than the registers around them, and the macros' inputs, which
 need about 50 ps of hold, are not given a late clock to fix. The tree is routed on M5 to M7 and estimated with M5's RC.
+Its wires keep the default width and spacing, with no non-default rule, so that the extracted wires have the
+neighbours that the set-up's layer capacitance counts and the global-route estimate of clock arrival holds.
 
 .. list-table::
    :header-rows: 1

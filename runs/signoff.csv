@@ -1,16 +1,16 @@
 name,figure,value
 ibp,bench_cycles,550
 ibp,bench_rate_pct,100
-ibp,cell_area_um2,9191.74
+ibp,cell_area_um2,9191.06
 ibp,core_area_um2,26048.2
 ibp,die_area_um2,26764.4
 ibp,excepted_endpoints,2587
 ibp,exceptions,9
-ibp,hold_slack_ns,0.008832
+ibp,hold_slack_ns,0.004113
 ibp,max_delays_ns,11.25
 ibp,period_ns,1.25
-ibp,power_mw,40.4776
-ibp,setup_slack_ns,0.033661
+ibp,power_mw,40.5071
+ibp,setup_slack_ns,0.029549
 ibp,synth_cells,65123
 ibp,timed_endpoints,39749
-ibp,wire_length_um,535748
+ibp,wire_length_um,533965

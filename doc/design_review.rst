@@ -440,7 +440,8 @@ and ``eco-2`` reran the ECO stage of ``freeze-2`` with the fixes of K4 and K9. K
      - minor
      - The ECO gives every input port that meets logic directly a buffer at its pin. The stitch now starts from the
        output of the scan input's port buffer, so the tree stage keeps the buffer in the chain.
-     - ``signoff-2``: three ports. ``eco-2`` and ``signoff-3``: none, by the ECO's buffers. ``freeze-3``: PORTBUF_FREEZE3
+     - ``signoff-2``: three ports. ``eco-2`` and ``signoff-3``: none, by the ECO's buffers. ``freeze-3``: the ECO finds no bare scan input, only ``scan_en`` and ``scan_mode``, which placement's port
+       buffering leaves bare; ``signoff-4``: a buffer at every port.
    * - K10
      - The planted fault ``scan_si_cross`` went uncaught in ``signoff-3``: that run named the build folder by an
        absolute path, so the fault crossed two scan inputs in the real database while the scan test read the
@@ -448,7 +449,7 @@ and ``eco-2`` reran the ECO stage of ``freeze-2`` with the fixes of K4 and K9. K
      - minor
      - The fault's command names the database that its build step damages (``SCAN_ODB=$build/place.odb``), and
        whole sign-off runs use the project's own build folder.
-     - ``signoff-3``: fault missed. SIGNOFF4_FAULTS
+     - ``signoff-3``: fault missed. ``signoff-4``: all three faults caught.
    * - K11
      - The ECO's detailed route stopped with DRT-1231 on ``u_verify/lane[2].u_lane/_091_/B``, a pin without an access
        point, on a cell and a net that the ECO had not touched. Routing again in the same session passed the pin but

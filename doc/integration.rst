@@ -4,7 +4,8 @@ Integration notes
 ``ibp`` is a flat hard block with one instance in each of the chip's 64 cores. It is placed between the branch
 predictor and fetch on its west side and decode on its east side, and the L2-to-instruction-cache fill bus passes
 through it from north to south. The port behaviour is given in the interface description and the design in the
-specification. The block is not signed off, and the open items at the end of this note qualify the figures in it.
+specification. The figures below are those of release 1.0 (release notes), and the open items at the end of this
+note qualify them.
 
 Views
 -----
@@ -245,7 +246,7 @@ drops a bump needs the drop run again. The drop of 3% per rail is the block's ow
 the chip's drop down to the bumps adds to it. Sign-off judges it at the power of the bench's workload at the typical corner, with each SRAM macro counted
 at 1.5 mW on top of its Liberty power.
 
-.. list-table:: Power at the bench workload (run ``signoff-2``)
+.. list-table:: Power at the bench workload (run ``signoff-4``)
    :header-rows: 1
 
    * - Figure
@@ -255,7 +256,7 @@ at 1.5 mW on top of its Liberty power.
      - 40.5 mW
      - 2.59 W
    * - Supply current at 0.7 V
-     - 57.8 mA
+     - 57.9 mA
      - 3.70 A
    * - ``VDD`` bumps, and current per bump
      - 15, 3.9 mA
@@ -264,17 +265,18 @@ at 1.5 mW on top of its Liberty power.
      - 10
      - 640
    * - Static drop on ``VDD`` and ``VSS``
-     - 0.97% and 0.98%
+     - 0.985% and 0.981%
      -
 
 Open items
 ----------
 
-Each item below stands in ``signoff/pending`` or the README with its reason. Runs ``eco-2`` and ``signoff-3`` give the
-figures.
+``signoff/pending`` is empty, and release 1.0 is signed off (runs ``freeze-3`` and ``signoff-4``). These items stand
+open with their reasons:
 
-- The global-route estimate misses the 5% correlation with extracted delay on 126 of the 500 worst endpoints, because
-  the clock network is estimated about 40 ps late. The data paths agree. The views and timing of the block are not
-  affected, since they come from the extracted route.
-- Release 1.0 is not cut while that item is open.
 - LANES at 16 is not built.
+- Hold at FF is +4.1 ps at sign-off on the ``fill_in`` path into ``u_fill_pipe/stage1_data[317]``. Hold inside a block can
+  read a few ps worse when the top level times it flat, so a top level that does should check that path first and
+  repair it on its side of the ``fill_in`` port if needed.
+- The clock skew at SS on the extracted route is 98.6 ps, 1.4 ps inside the tree's target; the port budgets count
+  from the mean arrival, which the Liberty views carry.

@@ -179,3 +179,33 @@ last column.
      - 0
      - 12,693
      - ``signoff-3.rst``
+   * - freeze-3
+     - 7acf59b
+     - GDS from a clean checkout, the tree without its non-default rule; the ECO's route in sessions of its own
+     - +29.5
+     - 0
+     - +13.3 SS, +2.5 FF
+     - 0
+     - 0 (router), 0 (deck, ``signoff-4``)
+     - 12,693
+     - ``freeze-3.rst``
+   * - signoff-4
+     - 7acf59b
+     - whole sign-off of ``freeze-3`` from ``make signoff``, SIGNOFF PASS, every own check passing
+     - +29.5
+     - 0
+     - +13.4 SS, +4.1 FF
+     - 0
+     - 0
+     - 12,693
+     - ``signoff-4.rst``
+   * - release-1
+     - 7acf59b
+     - ``signoff run --release`` on the build of ``freeze-3``, SIGNOFF PASS
+     - +29.5
+     - 0
+     - +13.4 SS, +4.1 FF
+     - 0
+     - 0
+     - 12,693
+     - ``release-1.rst``

@@ -7,9 +7,9 @@ that it contradicts redirects fetch. The block also carries the L2 fill bus thro
 specified in `doc/spec.rst`, its ports in `doc/interface.rst`, its use in `doc/integration.rst` and its reviews in
 `doc/design_review.rst`.
 
-![Routed design, run eco-2](runs/eco-2-final.png)
+![Routed design, run freeze-3](runs/freeze-3-final.png)
 
-The picture, drawn by `scripts/layout_picture.tcl` from the final database, shows the routed design of run `eco-2`:
+The picture, drawn by `scripts/layout_picture.tcl` from the final database, shows the routed design of run `freeze-3`:
 the macro block at the centre, the verifier to the west, steering to the east and the two fill stages along the north
 and south edges.
 
@@ -31,37 +31,39 @@ Synthesis has since kept one register per array word, and the same RTL now gives
 
 ## Targets and results
 
-Run `freeze-2` took the frozen RTL through the flow of commit `8f27ebc` to GDS, and its whole sign-off
-(`runs/signoff-2.rst`) failed only on slew and on three scan inputs without a port buffer. Run `eco-2` reran the ECO
-stage on the same route with the fix for both, which is the ECO stage of this commit's flow, and the whole
-`signoff run` on it (`runs/signoff-3.rst`) says SIGNOFF FAIL on one check alone, `faults`: that run named the build folder by an absolute path outside the project, so the planted scan fault went to the real database while the scan test read the project's copy, and the fault went uncaught. Every check of the design passes, and `faults` passed in `signoff-2` on the project's own build folder. The project's own RC correlation check still fails
-(`signoff/pending`), so the block is not yet handed off. Figures come from `eco-2` and `signoff-3` unless a row names
-another run.
+Release 1.0 is signed off (`doc/release.rst`). Run `freeze-3` took the frozen RTL through every stage to GDS with
+`make signoff` from a clean checkout, with the flow of commit `027e024`, and the whole `signoff run` in that make
+(`runs/signoff-4.rst`) says SIGNOFF PASS in both modes at every corner. Every check of the project's own passes in the
+same make, and `signoff/pending` is empty. Figures come from `freeze-3` and `signoff-4`, built with the flow of commit
+`027e024` and recorded at commit `f5c62cc`, unless a row names another run. `signoff run --release` at `f5c62cc` says
+SIGNOFF PASS with the lock and the record compared (`runs/release-1.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, trained stream, decode ready | `rate_pct` 100 | 100 | bench `test=workload` |
+| Sustained rate, trained stream, decode ready | `rate_pct` 100 | 100 | bench `test=workload`, `signoff-4` |
 | First slots after acceptance | 6 cycles, 4 with a used prediction | asserted on every block | every bench run |
 | Redirect after acceptance | 8 cycles | 5, asserted | `test=mismatch` |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | +33.7 ps setup slack | `signoff-3` |
-| Hold at SS and FF, 8 ps uncertainty, both modes | 0 | +16.0 ps at SS, +8.8 ps at FF | `signoff-3` |
-| Scan shift at 10 ns | every chain | 16 chains shift through the final database | `make scan-test` on `eco-2` |
-| Starting utilisation | 46% | 46.6% | `freeze-2` |
-| Outline | 1.5 to 1, fixed at RTL freeze | 199.85 x 133.92 um die (26,764 um2) | `freeze-2` |
-| SLVT share | at most 28% of cells | 12.2% | `make vt-check` on `eco-2` |
-| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 0.97%, VSS 0.98% | `signoff-2`; `signoff-3` passes |
-| Slew | the constraints' 280 ps (kit 320 ps) | none over (114 pins over in `signoff-2`) | `signoff-3` |
-| Clock slew at TT | 60 ps | 34.8 ps | `make clock-check` on `eco-2` |
-| Clock tree at SS, extracted | skew 100 ps, latency 420 ps | skew 97.0 ps, latency 264.8 to 361.8 ps, macros 268.7 to 295.3 ps | `make clock-check` on `eco-2` |
-| Hold cells added | as few as the tree allows | 265 (about 4,870 in `freeze-1`) | `freeze-2` and `eco-2` |
-| RC correlation, 500 worst endpoints | within 5% | 126 over, worst 9.4%, median 4.4% (pending) | `make rc-check` on `freeze-2` |
-| Stage margin, route against the tree | +12.3 to +52.3 ps | +34.3 ps | `make margin-check` on `freeze-2` |
-| Routing, LVS, grid, crossings | clean | clean | `signoff-3` |
-| DRC, the kit's deck | clean | clean | `signoff-3` |
-| Final netlist against the RTL and the synthesised netlist | proved | proved | `signoff-3` |
-| Port buffers | a buffer at each port | every port (three scan inputs without one in `signoff-2`) | `signoff-3` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 (three survivors at verifier lanes no input reaches), control passes | `signoff-2` |
-| Line and branch coverage | 90% | passes | `signoff-2` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | +29.5 ps setup slack | `signoff-4` |
+| Hold at SS and FF, 8 ps uncertainty, both modes | 0 | +13.4 ps at SS, +4.1 ps at FF | `signoff-4` |
+| Scan shift at 10 ns | every chain | 16 chains shift through the final database | `make signoff`, `signoff-4` |
+| Starting utilisation | 46% | 46.6% | `freeze-3` |
+| Outline | 1.5 to 1, fixed at RTL freeze | 199.85 x 133.92 um die (26,764 um2) | `signoff-4` |
+| SLVT share | at most 28% of cells | 12.2% | `make signoff`, `signoff-4` |
+| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 0.985%, VSS 0.981% | `signoff-4` |
+| Slew | the constraints' 280 ps (kit 320 ps) | none over, worst 275.3 ps at SS | `signoff-4` |
+| Clock slew at TT | 60 ps | 35.4 ps | `make clock-check`, `freeze-3` |
+| Clock tree at SS, extracted | skew 100 ps, latency 420 ps | skew 98.6 ps, latency 292.1 to 390.7 ps, macros 286.5 to 328.6 ps | `make clock-check`, `freeze-3` |
+| Hold cells added | as few as the tree allows | 276 (about 4,870 in `freeze-1`) | `freeze-3` |
+| RC correlation, 500 worst endpoints | within 5% | none over, median 1.05%, worst 4.62% | `make rc-check`, `freeze-3` |
+| Stage margin, route against the tree | +12.3 to +52.3 ps | +29.9 ps | `make margin-check`, `freeze-3` |
+| Routing, LVS, grid, crossings | clean | clean | `signoff-4` |
+| DRC, the kit's deck | clean | clean | `signoff-4` |
+| Final netlist against the RTL and the synthesised netlist | proved | proved | `signoff-4` |
+| Port buffers | a buffer at each port | every port | `signoff-4` |
+| Power at the bench workload | reported | 40.51 mW, 22.66 mW of it in the macros | `signoff-4` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 (three survivors at verifier lanes no input reaches), control 20 of 20 | `signoff-4` |
+| Line and branch coverage | 90% | 99.2% and 97.9% | `signoff-4` |
+| Liberty views against the block, LEF abstract against the database | 5 ps, exact | 9,062 arcs within 5 ps at SS and FF; abstract matches | `make release`, `make views-test` on `freeze-3` |
 
 ## Status
 
@@ -69,30 +71,29 @@ Closed:
 
 - The specification, the interface, the reference model, the whole RTL at full size with LANES at 32, and the
   self-checking bench of twelve runs with its directed cases, which passes at RTL and on the synthesised and final
-  netlists. Both reviews of the plan, the review of the architecture change and the causes and fixes of the first
-  sign-off's misses are in `doc/design_review.rst`, each case with its test or run.
-- The final netlist is proved equal to the RTL (`rtl`) and to the synthesised netlist (`equiv`), now that synthesis
-  keeps one register per array word.
-- The flow from synthesis to GDS and the hand-off views, with scan, a clock tree built to its own targets, chains
-  stitched again by clock leaf, routing clean in seven iterations and an ECO on the extracted route that repairs slew
-  and bare ports before its incremental route (runs `freeze-2` and `eco-2`). Setup, hold, slew and every port buffer
-  meet at every corner in both modes. The grid passes the kit's deck and holds the static drop under 1%.
-- The release target and its checks (`make release`, `make views-check`), the flow's reference (`doc/flow.rst`) and the
-  integration notes (`doc/integration.rst`).
-- The project's own checks: scan shift through every chain, the four-state reset simulation, the SLVT share, the
-  floorplan and utilisation, the reset-to-output check, the stage margin, the clock tree's targets, the register names
-  through synthesis, and the Liberty and LEF checks of the views, each shown failing on a bad input.
+  netlists. Both reviews of the plan, the review of the architecture change and the causes and fixes of every
+  sign-off miss are in `doc/design_review.rst`, each case with its test or run.
+- The flow from synthesis to GDS and the hand-off views, with scan, a clock tree built to its own targets without a
+  non-default rule, chains stitched again by clock leaf from each scan input's port buffer, routing clean in seven
+  iterations, and an ECO on the extracted route whose route runs in sessions of its own (runs `freeze-3`, `signoff-4`).
+- Sign-off: SIGNOFF PASS in `signoff-4`, and the release run of `signoff run --release` recorded in
+  `runs/release-1.rst`.
+- The project's own checks, each shown failing on a bad input: scan shift through every chain, the four-state reset
+  simulation, the SLVT share, the floorplan and utilisation, the reset-to-output check, the RC correlation, the stage
+  margin, the clock tree's targets, the register names through synthesis, and the Liberty and LEF checks of the views.
+- The release target (`make release`), the flow's reference (`doc/flow.rst`), the integration notes
+  (`doc/integration.rst`) and the release notes (`doc/release.rst`).
 
-Open:
+Open, none of which stands in `signoff/pending`:
 
-- The RC correlation misses on 126 of 500 endpoints (`signoff/pending`). The data paths agree, and the clock network is
-  estimated about 40 ps late, since the set-up's capacitance assumes neighbours at minimum spacing that the clock wires
-  on M5 to M7, partly under a double-spacing rule, do not have. The fix belongs in the tree stage and needs a run from
-  the tree onward.
-- The chains stitched after the tree still start from the scan input's own net, and the ECO adds the port buffer that
-  the stitch bypasses.
-- Release 1.0 is not cut, and `signoff run --release` has not been run, because the RC correlation is open.
 - LANES at 16 is not built.
+- The clock skew at SS, 98.6 ps on the extracted route, is 1.4 ps inside the tree's 100 ps target; the ungated H-tree's
+  south-east leaves arrive last.
+- Hold at FF is +4.1 ps at sign-off, on the `fill_in` port path into `u_fill_pipe/stage1_data[317]`, which the
+  incremental route lengthened after the ECO's hold repair; the ECO's own 10 ps margin was not kept there.
+- Placement's port buffering leaves `scan_en` and `scan_mode` bare, and the ECO buffers them.
+- The ECO's route stops when the router meets a pin without an access point (DRT-1231) and is run again; the cause
+  inside the router was not traced.
 
 ## Tools
 

@@ -297,9 +297,10 @@ endpoints at SS must lie within 5% of the same endpoints' extracted delay after 
 extracted WNS at SS after route must be no worse than the post-tree WNS less the tree's 50 ps, and no more than 40 ps
 better (``make margin-check``).
 
-In run ``freeze-3`` both hold. Of the 500 endpoints none is over 5%: the median error is 1.05% and the worst 4.62%
+In run ``freeze-3``, and in ``freeze-4``, which repeats it at the release commit with the same figures, both hold. Of
+the 500 endpoints none is over 5%: the median error is 1.05% and the worst 4.62%
 (``dec_slot_valid[3]``, 812.8 ps estimated against 777.0 ps extracted). The extracted WNS after route is +29.9 ps,
-inside +12.3 to +52.3 ps from the post-tree +62.3 ps. ``runs/freeze-3.rst`` records both.
+inside +12.3 to +52.3 ps from the post-tree +62.3 ps. ``runs/freeze-3.rst`` and ``runs/freeze-4.rst`` record both.
 
 In run ``freeze-2`` the margin result held and the correlation did not: 126 endpoints were over 5% (worst 9.4%, median
 4.4%), while the data paths agreed within about 1 ps. Each clock net's layer capacitance times its routed length came

@@ -271,10 +271,11 @@ at 1.5 mW on top of its Liberty power.
 Open items
 ----------
 
-``signoff/pending`` is empty, and release 1.0 is signed off (runs ``freeze-3`` and ``signoff-4``). These items stand
-open with their reasons:
+``signoff/pending`` is empty, and release 1.0 is signed off (runs ``freeze-4`` and ``signoff-5`` at the release
+commit, which repeat ``freeze-3`` and ``signoff-4`` exactly). These items stand open with their reasons:
 
-- LANES at 16 is not built.
+- LANES at 16 is not built. The top module's ``LANES`` parameter is declared but read nowhere: any value builds the 32
+  lanes, without a warning, so a top level must not set it.
 - Hold at FF is +4.1 ps at sign-off on the ``fill_in`` path into ``u_fill_pipe/stage1_data[317]``. Hold inside a block can
   read a few ps worse when the top level times it flat, so a top level that does should check that path first and
   repair it on its side of the ``fill_in`` port if needed.

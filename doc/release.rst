@@ -7,17 +7,21 @@ Release 1.0
    * - Version
      - 1.0
    * - Date
-     - 2026-12-20
+     - 2026-12-20 (the commit); its build and release run finished on 2026-12-21
    * - RTL
      - commit ``7acf59b`` (RTL freeze)
-   * - Flow that built the release
-     - commit ``027e024``
+   * - Release commit
+     - ``f08085f``, whose flow has the same content as that of ``027e024``
+   * - Build and sign-off
+     - one ``make signoff`` on a clean clone of ``f08085f``: every stage to GDS, then the whole ``signoff run --record``
+       (SIGNOFF PASS) and every check of the project's own (runs ``freeze-4`` and ``signoff-5``, ``runs/freeze-4.rst``)
    * - Release run
-     - ``signoff run signoff/ibp.toml --release`` at commit ``f5c62cc``, which adds the records of the build to the flow
-       of ``027e024`` and changes no input of any stage: SIGNOFF PASS, 30 checks passed, lock and record among them (``runs/release-1.rst``)
+     - ``signoff run signoff/ibp.toml --release`` at ``f08085f`` on that build: SIGNOFF PASS, lock and record among the
+       checks passed (``runs/release-2.rst``)
    * - Records
-     - ``runs/freeze-3.rst`` (the build), ``runs/signoff-4.rst`` (its whole sign-off and the project's own checks),
-       ``runs/release-1.rst`` (the release run), ``runs/signoff.csv`` (the recorded figures)
+     - ``runs/freeze-4.rst`` (the build, its sign-off and its hand-off), ``runs/release-2.rst`` (the release run),
+       ``runs/signoff.csv`` (the recorded figures); the earlier build of the same design, ``runs/freeze-3.rst``,
+       ``runs/signoff-4.rst`` and ``runs/release-1.rst``
 
 What the release is
 -------------------
@@ -33,11 +37,15 @@ notes.
 How it was built and judged
 ---------------------------
 
-``make signoff`` on a clean checkout, at 10 threads with detailed routing and the ECO at 14, built every stage from
-synthesis to GDS and ran the whole ``signoff run signoff/ibp.toml --record`` and every check of the project's own.
-The checkout was made at commit ``aa3aff9``. Its ECO stopped twice on the router, and the stage was run again with the
-flow of ``027e024``, whose earlier stages have the same content, so make reran only the ECO and what follows it
-(``runs/freeze-3.rst``). ``make release`` and ``make views-test`` then ran on the same build.
+``make signoff`` on a clean clone of the release commit ``f08085f``, at 10 threads with detailed routing and the ECO
+at 14, built every stage from synthesis to GDS without a stop, and ran the whole ``signoff run signoff/ibp.toml
+--record`` and every check of the project's own (``runs/freeze-4.rst``). ``make release`` and ``make views-test`` then
+ran on the same build, and ``signoff run --release`` at the same commit judged it (``runs/release-2.rst``).
+
+The same design had been built before as ``freeze-3``, from a checkout at ``aa3aff9`` whose ECO stopped twice on the
+router and was run again with the flow of ``027e024`` (``runs/freeze-3.rst``), signed off in ``signoff-4`` and judged
+by the release bars at ``f5c62cc`` (``runs/release-1.rst``). Every database of ``freeze-4`` equals that of ``freeze-3``
+byte for byte, the GDS apart from its date records, and the 15 recorded figures are equal to the last digit.
 
 .. list-table::
    :header-rows: 1
@@ -48,41 +56,42 @@ flow of ``027e024``, whose earlier stages have the same content, so make reran o
      - Run
    * - Sign-off
      - SIGNOFF PASS, both modes, every corner
-     - ``signoff-4``
+     - ``signoff-5``
    * - Setup at SS
      - +29.5 ps
-     - ``signoff-4``
+     - ``signoff-5``
    * - Hold at SS, TT, FF
      - +13.4 ps, +9.8 ps, +4.1 ps
-     - ``signoff-4``
+     - ``signoff-5``
    * - Static drop, ``VDD`` and ``VSS``
      - 0.985%, 0.981%
-     - ``signoff-4``
+     - ``signoff-5``
    * - Power at the bench workload
      - 40.51 mW
-     - ``signoff-4``
+     - ``signoff-5``
    * - RC correlation (requirement 4)
      - 0 of 500 over 5%, median 1.05%, worst 4.62%
-     - ``freeze-3``
+     - ``freeze-4``
    * - Stage margin (requirement 5)
      - +29.9 ps within +12.3 to +52.3 ps
-     - ``freeze-3``
+     - ``freeze-4``
    * - Scan shift, four-state reset, SLVT share, floorplan and utilisation, reset-to-output, clock tree
      - all pass
-     - ``signoff-4``
+     - ``signoff-5``
    * - Liberty views against the block, LEF abstract against the database
      - 9,062 arcs within 5 ps; abstract matches; each fails on its broken copy
-     - ``freeze-3``
+     - ``freeze-4``
 
-The ``record`` check of the release run compares that run's figures with ``runs/signoff.csv`` from ``signoff-4``,
-within 2%, on the same build.
+The ``record`` check of the release run compares that run's figures with ``runs/signoff.csv``, within 2%; the file
+holds the figures of ``signoff-4``, which ``signoff-5`` wrote again unchanged.
 
 Open items
 ----------
 
 ``signoff/pending`` is empty. These items stand open without a pending row, since no check fails on them:
 
-- LANES at 16 is not built.
+- LANES at 16 is not built. The top module's ``LANES`` parameter is declared but read nowhere, so any value builds the
+  32 lanes, without a warning.
 - The clock skew at SS on the extracted route is 98.6 ps, 1.4 ps inside the tree's 100 ps target.
 - Hold at FF is +4.1 ps at sign-off on the ``fill_in`` path into ``u_fill_pipe/stage1_data[317]``, under the ECO's own
   10 ps margin, which exists for the step to sign-off's extraction. A top level that reads the block flat should

@@ -209,3 +209,33 @@ last column.
      - 0
      - 12,693
      - ``release-1.rst``
+   * - freeze-4
+     - 7acf59b
+     - GDS in one ``make signoff`` from a clean clone of the release commit f08085f; every database equal to ``freeze-3``'s
+     - +29.5
+     - 0
+     - +13.3 SS, +2.5 FF
+     - 0
+     - 0 (router), 0 (deck, ``signoff-5``)
+     - 12,693
+     - ``freeze-4.rst``
+   * - signoff-5
+     - 7acf59b
+     - whole sign-off of ``freeze-4`` inside its ``make signoff``, SIGNOFF PASS, every own check passing, figures as ``signoff-4``
+     - +29.5
+     - 0
+     - +13.4 SS, +4.1 FF
+     - 0
+     - 0
+     - 12,693
+     - ``freeze-4.rst``
+   * - release-2
+     - 7acf59b
+     - ``signoff run --release`` at f08085f on the build of ``freeze-4``
+     - +29.5
+     - 0
+     - +13.4 SS, +4.1 FF
+     - 0
+     - 0
+     - 12,693
+     - ``release-2.rst``

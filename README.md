@@ -7,11 +7,11 @@ that it contradicts redirects fetch. The block also carries the L2 fill bus thro
 specified in `doc/spec.rst`, its ports in `doc/interface.rst`, its use in `doc/integration.rst` and its reviews in
 `doc/design_review.rst`.
 
-![Routed design, run freeze-3](runs/freeze-3-final.png)
+![Routed design, runs freeze-3 and freeze-4](runs/freeze-3-final.png)
 
-The picture, drawn by `scripts/layout_picture.tcl` from the final database, shows the routed design of run `freeze-3`:
-the macro block at the centre, the verifier to the west, steering to the east and the two fill stages along the north
-and south edges.
+The picture, drawn by `scripts/layout_picture.tcl` from the final database, shows the routed design of run `freeze-3`,
+whose final database `freeze-4` repeats byte for byte: the macro block at the centre, the verifier to the west,
+steering to the east and the two fill stages along the north and south edges.
 
 ## RTL freeze
 
@@ -31,39 +31,40 @@ Synthesis has since kept one register per array word, and the same RTL now gives
 
 ## Targets and results
 
-Release 1.0 is signed off (`doc/release.rst`). Run `freeze-3` took the frozen RTL through every stage to GDS with
-`make signoff` from a clean checkout, with the flow of commit `027e024`, and the whole `signoff run` in that make
-(`runs/signoff-4.rst`) says SIGNOFF PASS in both modes at every corner. Every check of the project's own passes in the
-same make, and `signoff/pending` is empty. Figures come from `freeze-3` and `signoff-4`, built with the flow of commit
-`027e024` and recorded at commit `f5c62cc`, unless a row names another run. `signoff run --release` at `f5c62cc` says
-SIGNOFF PASS with the lock and the record compared (`runs/release-1.rst`).
+Release 1.0 is signed off (`doc/release.rst`) at commit `f08085f`. At that commit, run `freeze-4` took the frozen
+RTL through every stage to GDS in one `make signoff` from a clean clone, without a stop, and the whole `signoff run` in
+that make (`signoff-5`, recorded in `runs/freeze-4.rst`) says SIGNOFF PASS in both modes at every corner, with every
+check of the project's own passing and `signoff/pending` empty. `signoff run --release` at the same commit, on that
+build, says SIGNOFF PASS with the lock and the record compared (`runs/release-2.rst`). Every database of `freeze-4`
+equals that of the earlier run `freeze-3` byte for byte, and its sign-off figures equal those of `signoff-4` to the
+last digit. Figures come from `freeze-4` and `signoff-5` at commit `f08085f`, unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, trained stream, decode ready | `rate_pct` 100 | 100 | bench `test=workload`, `signoff-4` |
+| Sustained rate, trained stream, decode ready | `rate_pct` 100 | 100 | bench `test=workload`, `signoff-5` |
 | First slots after acceptance | 6 cycles, 4 with a used prediction | asserted on every block | every bench run |
 | Redirect after acceptance | 8 cycles | 5, asserted | `test=mismatch` |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | +29.5 ps setup slack | `signoff-4` |
-| Hold at SS and FF, 8 ps uncertainty, both modes | 0 | +13.4 ps at SS, +4.1 ps at FF | `signoff-4` |
-| Scan shift at 10 ns | every chain | 16 chains shift through the final database | `make signoff`, `signoff-4` |
-| Starting utilisation | 46% | 46.6% | `freeze-3` |
-| Outline | 1.5 to 1, fixed at RTL freeze | 199.85 x 133.92 um die (26,764 um2) | `signoff-4` |
-| SLVT share | at most 28% of cells | 12.2% | `make signoff`, `signoff-4` |
-| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 0.985%, VSS 0.981% | `signoff-4` |
-| Slew | the constraints' 280 ps (kit 320 ps) | none over, worst 275.3 ps at SS | `signoff-4` |
-| Clock slew at TT | 60 ps | 35.4 ps | `make clock-check`, `freeze-3` |
-| Clock tree at SS, extracted | skew 100 ps, latency 420 ps | skew 98.6 ps, latency 292.1 to 390.7 ps, macros 286.5 to 328.6 ps | `make clock-check`, `freeze-3` |
-| Hold cells added | as few as the tree allows | 276 (about 4,870 in `freeze-1`) | `freeze-3` |
-| RC correlation, 500 worst endpoints | within 5% | none over, median 1.05%, worst 4.62% | `make rc-check`, `freeze-3` |
-| Stage margin, route against the tree | +12.3 to +52.3 ps | +29.9 ps | `make margin-check`, `freeze-3` |
-| Routing, LVS, grid, crossings | clean | clean | `signoff-4` |
-| DRC, the kit's deck | clean | clean | `signoff-4` |
-| Final netlist against the RTL and the synthesised netlist | proved | proved | `signoff-4` |
-| Port buffers | a buffer at each port | every port | `signoff-4` |
-| Power at the bench workload | reported | 40.51 mW, 22.66 mW of it in the macros | `signoff-4` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 (three survivors at verifier lanes no input reaches), control 20 of 20 | `signoff-4` |
-| Line and branch coverage | 90% | 99.2% and 97.9% | `signoff-4` |
-| Liberty views against the block, LEF abstract against the database | 5 ps, exact | 9,062 arcs within 5 ps at SS and FF; abstract matches | `make release`, `make views-test` on `freeze-3` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | +29.5 ps setup slack | `signoff-5` |
+| Hold at SS and FF, 8 ps uncertainty, both modes | 0 | +13.4 ps at SS, +4.1 ps at FF | `signoff-5` |
+| Scan shift at 10 ns | every chain | 16 chains shift through the final database | `make signoff`, `signoff-5` |
+| Starting utilisation | 46% | 46.6% | `freeze-4` |
+| Outline | 1.5 to 1, fixed at RTL freeze | 199.85 x 133.92 um die (26,764 um2) | `signoff-5` |
+| SLVT share | at most 28% of cells | 12.2% | `make signoff`, `signoff-5` |
+| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 0.985%, VSS 0.981% | `signoff-5` |
+| Slew | the constraints' 280 ps (kit 320 ps) | none over, worst 275.3 ps at SS | `signoff-5` |
+| Clock slew at TT | 60 ps | 35.4 ps | `make clock-check`, `freeze-4` |
+| Clock tree at SS, extracted | skew 100 ps, latency 420 ps | skew 98.6 ps, latency 292.1 to 390.7 ps, macros 286.5 to 328.6 ps | `make clock-check`, `freeze-4` |
+| Hold cells added | as few as the tree allows | 276 (about 4,870 in `freeze-1`) | `freeze-4` |
+| RC correlation, 500 worst endpoints | within 5% | none over, median 1.05%, worst 4.62% | `make rc-check`, `freeze-4` |
+| Stage margin, route against the tree | +12.3 to +52.3 ps | +29.9 ps | `make margin-check`, `freeze-4` |
+| Routing, LVS, grid, crossings | clean | clean | `signoff-5` |
+| DRC, the kit's deck | clean | clean | `signoff-5` |
+| Final netlist against the RTL and the synthesised netlist | proved | proved | `signoff-5` |
+| Port buffers | a buffer at each port | every port | `signoff-5` |
+| Power at the bench workload | reported | 40.51 mW, 22.66 mW of it in the macros | `signoff-5` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30 (three survivors at verifier lanes no input reaches), control 20 of 20 | `signoff-5` |
+| Line and branch coverage | 90% | 99.2% and 97.9% | `signoff-5` |
+| Liberty views against the block, LEF abstract against the database | 5 ps, exact | 9,062 arcs within 5 ps at SS and FF; abstract matches | `make release`, `make views-test` on `freeze-4` |
 
 ## Status
 
@@ -75,9 +76,10 @@ Closed:
   sign-off miss are in `doc/design_review.rst`, each case with its test or run.
 - The flow from synthesis to GDS and the hand-off views, with scan, a clock tree built to its own targets without a
   non-default rule, chains stitched again by clock leaf from each scan input's port buffer, routing clean in seven
-  iterations, and an ECO on the extracted route whose route runs in sessions of its own (runs `freeze-3`, `signoff-4`).
-- Sign-off: SIGNOFF PASS in `signoff-4`, and the release run of `signoff run --release` recorded in
-  `runs/release-1.rst`.
+  iterations, and an ECO on the extracted route whose route runs in sessions of its own (runs `freeze-3` and
+  `freeze-4`).
+- Sign-off: SIGNOFF PASS in `signoff-5`, from one `make signoff` on a clean clone of the release commit, and the
+  release run of `signoff run --release` at that commit recorded in `runs/release-2.rst`.
 - The project's own checks, each shown failing on a bad input: scan shift through every chain, the four-state reset
   simulation, the SLVT share, the floorplan and utilisation, the reset-to-output check, the RC correlation, the stage
   margin, the clock tree's targets, the register names through synthesis, and the Liberty and LEF checks of the views.
@@ -86,7 +88,8 @@ Closed:
 
 Open, none of which stands in `signoff/pending`:
 
-- LANES at 16 is not built.
+- LANES at 16 is not built. The top module's `LANES` parameter is declared but read nowhere, so any value builds the 32
+  lanes; a top level that sets it gets no warning.
 - The clock skew at SS, 98.6 ps on the extracted route, is 1.4 ps inside the tree's 100 ps target; the ungated H-tree's
   south-east leaves arrive last.
 - Hold at FF is +4.1 ps at sign-off, on the `fill_in` port path into `u_fill_pipe/stage1_data[317]`, which the

@@ -126,9 +126,13 @@ foreach {name list} [list dont_use $dont_use clock_cells [concat $clock_buffers 
 }
 
 # layer RC
-# M1 to M7 take the kit's setRC.tcl, which is fitted to OpenRCX on its extraction rules; M1's capacitance there is a
-# placeholder, so M1 takes M2's. M8 and M9 carry only power; setRC.tcl lacks them, so they take the rules' wire
-# resistance with M7's capacitance.
+# Capacitance: M1 to M7 take the kit's setRC.tcl, which is fitted to OpenRCX on its extraction rules; M1's capacitance
+# there is a placeholder, so M1 takes M2's. M8 and M9 carry only power; setRC.tcl lacks them, so they take M7's.
+# Resistance: every layer takes the extraction rules' own wire resistance, which the extraction after routing uses.
+# setRC.tcl's resistance is higher on M1 to M4 (M2 0.0462 against the rules' 0.0297 kohm/um, M3 0.0363 against 0.0313,
+# M4 0.0203 against 0.0180), and with it the global-route estimate of release 1.1's first build put long M2 to M4 nets
+# up to 17 ps above their extracted delay; the estimate on that route with the rules' resistance fell from 7.52% worst
+# error (39 of 500 endpoints over 5%) to 6.34% (one over) (run freeze-6, "RC correlation").
 set layer_rc {}
 set via_rc {}
 set rc_source [open $platform/setRC.tcl]
@@ -148,10 +152,16 @@ set rules [open $platform/rcx_patterns.rules]
 set text [read $rules]
 close $rules
 foreach layer {8 9} {
+  dict set layer_rc M$layer [list 0 [lindex [dict get $layer_rc M7] 1]]
+}
+foreach layer {1 2 3 4 5 6 7 8 9} {
   if {![regexp "Metal $layer RESOVER 0\\s*\\nDIST count \\d+ width \\S+\\s*\\n\\S+ \\S+ \\S+ (\\S+)" $text -> r]} {
     error "no M$layer resistance in the extraction rules"
   }
-  dict set layer_rc M$layer [list $r [lindex [dict get $layer_rc M7] 1]]
+  if {![dict exists $layer_rc M$layer]} {
+    error "no RC for M$layer"
+  }
+  dict set layer_rc M$layer [list $r [lindex [dict get $layer_rc M$layer] 1]]
 }
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   if {![dict exists $layer_rc $layer]} {

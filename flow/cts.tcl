@@ -141,6 +141,24 @@ proc register_means {} {
   return $means
 }
 
+# earliest and latest late arrival over the core clock's registers, as the clock check takes them
+proc register_spread {} {
+  set earliest 1e9
+  set latest -1e9
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [clock_port [$inst findITerm CLK]] ne $::design(core_clock)} {
+      continue
+    }
+    set arrival [pin_arrival [get_full_name $pin]]
+    if {$arrival ne ""} {
+      set earliest [expr {min($earliest, $arrival)}]
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return [expr {$latest - $earliest}]
+}
+
 # clock buffers whose loads see more than the tree's slew target go one size up
 proc repair_clock_slew {} {
   set sizes $::cts(buffers)
@@ -404,6 +422,128 @@ for {set round 0} {$round < [llength $gate_sizes] - 1} {incr round} {
   puts "clock gates upsized on late trunks: $upsized"
   if {!$upsized} {
     break
+  }
+}
+
+# a trunk that is still late on the root net, while the entry net would make it early, is tried fed from the entry
+# net instead: through one buffer beside the entry buffer, which then drives the trunk's wire, at each of the feed
+# sizes, or through that buffer and a second one halfway to the trunk, at the smallest size; the gates at their two
+# smallest sizes each time. It keeps the choice that gives the core clock's registers the least spread, the root net
+# among them; of choices within 1 ps of spread, the one whose registers come nearest the free-running mean. Release
+# 1.1's first build left the stage-two fill gate on the root net 24 ps late at this stage and 33 ps late on the
+# extracted route, where it set the skew (run freeze-6); on the entry net alone it was 46 ps early, and one feed
+# buffer left it 24 ps early, further out than the register tree's own spread.
+set feed_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L}
+set root_net [[$root_buffer findITerm Y] getNet]
+lassign [$entry_buffer getLocation] entry_x entry_y
+proc feed_choice {gates} {
+  update_clock_timing
+  set means [register_means]
+  set reference [lindex [dict get $means ""] 0]
+  set arrival [branch_arrival $gates $means]
+  return [list [register_spread] [expr {abs($arrival - $reference)}] $arrival $reference]
+}
+proc better_choice {candidate best} {
+  lassign $candidate spread error
+  lassign $best best_spread best_error
+  return [expr {$spread < $best_spread - 1.0 || ($spread <= $best_spread + 1.0 && $error < $best_error)}]
+}
+foreach {input gates} $branches {
+  if {[$input getNet] ne $root_net || [string match clkbuf_trunk_macros [[$input getInst] getName]]} {
+    continue
+  }
+  set trunk_name [[$input getInst] getName]
+  set choice [feed_choice $gates]
+  if {[lindex $choice 1] <= $cts(branch_tolerance)} {
+    continue
+  }
+  puts [format "branch %s on %s: register spread %.1f ps, sinks at %.1f ps against %.1f ps" $trunk_name \
+    [$root_net getName] [lindex $choice 0] [lindex $choice 2] [lindex $choice 3]]
+  set original_sizes {}
+  foreach gate $gates {
+    lappend original_sizes [[$gate getMaster] getName]
+  }
+  set best [list {*}[lrange $choice 0 1] root $original_sizes]
+  # the feed line: one buffer beside the entry buffer, and for a second stage one more halfway to the trunk
+  lassign [[$input getInst] getLocation] trunk_x trunk_y
+  set feeds {}
+  set feed_nets {}
+  foreach stage {0 1} {
+    set feed_net [odb::dbNet_create $block clknet_feed_${stage}_$trunk_name]
+    $feed_net setSigType CLOCK
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cts(feed_buffers) 0]] clkbuf_feed_${stage}_$trunk_name]
+    if {$stage == 0} {
+      $feed setLocation $entry_x [expr {$entry_y + $site_height}]
+    } else {
+      $feed setLocation [expr {($entry_x + $trunk_x) / 2}] [expr {($entry_y + $trunk_y) / 2 / $site_height * $site_height}]
+    }
+    $feed setPlacementStatus PLACED
+    [$feed findITerm Y] connect $feed_net
+    lappend feeds $feed
+    lappend feed_nets $feed_net
+  }
+  lassign $feeds first second
+  lassign $feed_nets first_net second_net
+  [$first findITerm A] connect $entry_net
+  $input disconnect
+  foreach stages {1 2} {
+    if {$stages == 1} {
+      [$second findITerm A] disconnect
+      $input disconnect
+      $input connect $first_net
+      set sizes_to_try $cts(feed_buffers)
+    } else {
+      [$second findITerm A] connect $first_net
+      $input disconnect
+      $input connect $second_net
+      set sizes_to_try [lindex $cts(feed_buffers) 0]
+    }
+    foreach feed_size $sizes_to_try {
+      $first swapMaster [[ord::get_db] findMaster $feed_size]
+      $second swapMaster [[ord::get_db] findMaster $feed_size]
+      foreach gate_size $feed_gate_sizes {
+        foreach gate $gates {
+          $gate swapMaster [[ord::get_db] findMaster $gate_size]
+        }
+        set choice [feed_choice $gates]
+        puts [format "branch %s fed by %d %s, gates %s: register spread %.1f ps, sinks at %.1f ps against %.1f ps" \
+          $trunk_name $stages $feed_size $gate_size [lindex $choice 0] [lindex $choice 2] [lindex $choice 3]]
+        if {[better_choice $choice $best]} {
+          set best [list {*}[lrange $choice 0 1] $stages $feed_size [lrepeat [llength $gates] $gate_size]]
+        }
+      }
+    }
+  }
+  if {[llength $best] == 4} {
+    lassign $best spread error feed_size sizes
+    set stages 0
+  } else {
+    lassign $best spread error stages feed_size sizes
+  }
+  foreach gate $gates size $sizes {
+    $gate swapMaster [[ord::get_db] findMaster $size]
+  }
+  $input disconnect
+  [$second findITerm A] disconnect
+  if {$stages == 0} {
+    $input connect $root_net
+    foreach feed $feeds feed_net $feed_nets {
+      odb::dbInst_destroy $feed
+      odb::dbNet_destroy $feed_net
+    }
+    puts "branch $trunk_name stays on [$root_net getName]"
+  } else {
+    $first swapMaster [[ord::get_db] findMaster $feed_size]
+    if {$stages == 1} {
+      $input connect $first_net
+      odb::dbInst_destroy $second
+      odb::dbNet_destroy $second_net
+    } else {
+      $second swapMaster [[ord::get_db] findMaster $feed_size]
+      [$second findITerm A] connect $first_net
+      $input connect $second_net
+    }
+    puts "branch $trunk_name fed from [$entry_net getName] by $stages $feed_size, gates [lindex $sizes 0]"
   }
 }
 

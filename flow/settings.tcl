@@ -101,6 +101,9 @@ set cts(branch_rounds) 5
 set cts(branch_tolerance) 10
 set cts(branch_wire_delay) 0.15
 set cts(branch_distance_cost) 0.1
+# a gated trunk left late on the root net may instead be fed from the entry net through one of these buffers, the one
+# that brings its registers nearest the free-running mean
+set cts(feed_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # global route
 set grt(setup_margin) 25

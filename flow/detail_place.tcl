@@ -41,7 +41,8 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
     }
     set prefix [format spare_%02d $groups]
     incr groups
-    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    # the net takes a name of its own, since a Verilog netlist has one name space for nets and instances
+    set tie_net [odb::dbNet_create $block ${prefix}_tie_net]
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare(tie)] ${prefix}_tie]
     [$tie findITerm L] connect $tie_net
     set group [list $tie]

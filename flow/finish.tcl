@@ -3,12 +3,12 @@ source [file join [file dirname [info script]] common.tcl]
 read_libraries
 read_db $build/5_3_eco.odb
 
-# a net that shares its name with an instance takes a suffix, because a Verilog netlist has one name space for both;
-# the tree stage names its own nets apart, so none is expected
+# a net that shares its name with an instance would break the Verilog netlist, which has one name space for both;
+# placement and the tree name their own nets apart, so none is expected and one stops the stage
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
+    error "net [$net getName] shares its name with an instance"
   }
 }
 

@@ -454,7 +454,8 @@ foreach {input gates} $branches {
   }
   set trunk_name [[$input getInst] getName]
   set choice [feed_choice $gates]
-  if {[lindex $choice 1] <= $cts(branch_tolerance)} {
+  lassign $choice spread error arrival reference
+  if {$arrival - $reference <= $cts(branch_tolerance)} {
     continue
   }
   puts [format "branch %s on %s: register spread %.1f ps, sinks at %.1f ps against %.1f ps" $trunk_name \

@@ -35,3 +35,23 @@ clock-rc-record:
 	CORNER=slow ODB=$(BUILD)/5_3_eco.odb SPEF=$(BUILD)/5_3_eco.spef $(STAGE_ENV) $(OPENROAD) scripts/clock_ends.tcl \
 		> $(CLOCK_RECORD)/clock_ends_slow.rpt 2>&1 || { tail -5 $(CLOCK_RECORD)/clock_ends_slow.rpt; exit 1; }
 	grep '^early\|^late' $(CLOCK_RECORD)/clock_ends_slow.rpt
+
+# the global-route estimate of a finished build under other layer RC, each against the route's extracted delay on the
+# 500 worst setup endpoints: the kit's, the technology set-up's, a capacitance fitted on the other signal nets, and
+# the clock nets' own scale, from the clock record, which must have been made first
+RC_STUDY := $(BUILD)/rc_study
+rc_estimate = ODB=$(BUILD)/5_1_grt.odb RC=$(RC_STUDY)/$(2).rc CLOCK_RC=$(3) PYTHON=$(PYTHON) OUT=$(RC_STUDY)/$(1) \
+	$(STAGE_ENV) $(OPENROAD) scripts/rc_estimate.tcl > $(RC_STUDY)/$(1).log 2>&1
+
+.PHONY: rc-study
+rc-study:
+	test -f $(CLOCK_RECORD)/clock_rc_split.rpt || { echo "FAIL rc-study: no clock record; make clock-rc-record first"; exit 1; }
+	$(PYTHON) scripts/rc_study.py variants $(TECH)/rc.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+		$(CLOCK_RECORD)/clock_rc_split.rpt $(RC_STUDY)
+	( $(call rc_estimate,kit,kit,) & kit=$$!; $(call rc_estimate,rules,rules,) & rules=$$!; \
+	  $(call rc_estimate,signal_fit,signal_fit,) & fit=$$!; $(call rc_estimate,rules_clock,rules,$(RC_STUDY)/clock.rc) & \
+	  clock=$$!; $(call rc_estimate,signal_fit_clock,signal_fit,$(RC_STUDY)/clock.rc) & both=$$!; \
+	  failed=0; for job in $$kit $$rules $$fit $$clock $$both; do wait $$job || failed=1; done; exit $$failed ) \
+		|| { tail -5 $(RC_STUDY)/*.log; exit 1; }
+	$(PYTHON) scripts/rc_study.py compare $(BUILD)/5_2_worst_endpoints.txt $(RC_STUDY)/kit $(RC_STUDY)/rules \
+		$(RC_STUDY)/signal_fit $(RC_STUDY)/rules_clock $(RC_STUDY)/signal_fit_clock | tee $(RC_STUDY)/rc_study.rpt

@@ -478,7 +478,8 @@ Review of release 1.0
 
 A review of release 1.0 found seven faults, H1 to H7, each fixed at its cause for release 1.1. Run ``freeze-6``
 carries every fix from a clean clone, and ``signoff-8`` is its sign-off run. The build itself showed three more, H8 to
-H10; H9 and H10 are open.
+H10. Run ``freeze-7``, a second build from a clean clone, carries the fixes of H8 and H10 and the first of H9; H9 is
+open.
 
 .. list-table::
    :header-rows: 1
@@ -563,26 +564,33 @@ H10; H9 and H10 are open.
        dont_touch.
      - serious
      - Both faults break the final database, which ``make signoff`` judges with the same two checks, and the SLVT fault
-       clears dont_touch in its copy before the swap. The tie nets keep their names until the final stage, whose
-       rename (``flow/finish.tcl``) keeps the final and hand-off netlists sound; naming them apart at placement moves
-       the layout and waits for the next build.
+       clears dont_touch in its copy before the swap. Placement names each tie net apart from its tie cell
+       (``spare_08_tie_net``) from commit ``10a3e13`` on, so every database's netlist compiles, and the final stage
+       stops on a net named like an instance in place of renaming it.
      - ``signoff run --only faults`` at ``fb343f4`` on ``freeze-6``: 3 of 3 pass, each clean case passing and each
-       fault caught. ``signoff-8`` at ``dfc01ff``.
+       fault caught. ``signoff-8`` at ``dfc01ff``. ``freeze-7`` at ``87eff96``: the final stage found no such net,
+       and ``signoff-9`` passes ``faults``.
    * - H9
      - The RC correlation check fails on ``freeze-6``: worst 7.52% against 5%, 39 of 500 endpoints over, median
        2.81% (4.62% and 1.05% in release 1.0).
      - minor
-     - Open. The global-route estimate gives the tree's nets 21% more wire capacitance than the extraction: the global
-       route of the short leaf nets is some 20% longer than the detailed one, and the upper clock nets extract 9% under
-       the per-layer figure. The rebuilt tree's BUFx4, BUFx8 and BUFx12 buffers turn that into about 25 ps of clock
-       latency (297.9 ps against 272.3 ps at the launching register of the worst output path), where release 1.0's
-       BUFx16f hid it. The fix, an estimate of the clock nets at their routed length, moves the route and needs a new
-       build.
-     - ``make signoff`` on ``freeze-6`` (``rc_correlation`` FAIL); ``tb/pending``.
+     - Open. The technology set-up's layer RC now takes the extraction rules' wire resistance, where the kit's
+       ``setRC.tcl`` gave M2 to M4 up to half as much again, which had put long M2 to M4 nets up to 17 ps over their
+       extracted delay (commit ``6a64d5f``). On ``freeze-6``'s route that leaves one endpoint over (6.34%), and
+       ``freeze-7`` misses with 5 over (7.89%). The rest is the clock nets, which extract at 0.83 of their
+       global-route estimate (about 25 ps at a register), and long upright wires to the east edge's output buffers,
+       which extract at about 0.1 fF/um against the table's 0.15 to 0.17. A capacitance fitted on the signal nets
+       makes it worse on both routes; scaling the clock nets apart passes on ``freeze-7``'s route and leaves 13 over on
+       ``freeze-6``'s.
+     - ``make signoff`` on ``freeze-7`` (``rc_correlation`` FAIL); ``make rc-study`` on both builds
+       (``runs/rc-study-1.rst``, ``runs/rc-study-2.rst``); ``tb/pending``.
    * - H10
      - The rebuilt tree's skew at SS is 61.1 ps on ``freeze-6`` against its 60 ps target (59.2 ps on ``freeze-5``).
      - minor
-     - Open. The earliest registers are the two on ``clkbuf_leaf_5_u_steer/pick_clk``, a leaf of its own at 245.4 ps,
-       and the latest the stage-two fill registers at up to 306.5 ps; without the two the skew is 55.3 ps. The fix,
-       no leaf of two registers and the stage-two trunk joined earlier, is in the tree stage and needs a new build.
-     - ``make clock-check`` on ``freeze-6`` (FAIL at slow); ``tb/pending``.
+     - The stage-two fill gate's trunk, 24 ps late on the root net and 46 ps early on the entry net, now hangs on a
+       feed line of two BUFx4 from the entry net, which the tree stage chooses for the least register spread among the
+       root net and the feed lines it tries (commits ``0623481`` and ``87eff96``). The leaf of two registers under
+       ``u_steer``'s pick gate stays, at the early end.
+     - ``cts-5``: 40.3 ps of spread at the tree stage, 55.6 ps on the root net. ``freeze-7``: skew 58.7 ps at SS
+       on the extracted route, ``make clock-check`` passing; the early end is that leaf (245.0 ps) and the late end the
+       stage-one fill registers (303.7 ps), so the margin to the target is small.

@@ -136,13 +136,19 @@ list stops the set-up.
    * - Layer RC
      - Resistance and capacitance per um of M1 to M9 and resistance of V1 to V8, for placement and global-route
        estimates
-     - ``setRC.tcl`` for M1 to M7 and the vias, and ``rcx_patterns.rules`` for the resistance of M8 and M9
+     - ``setRC.tcl`` for the capacitance of M1 to M7 and the vias' resistance, and ``rcx_patterns.rules`` for the
+       wire resistance of every layer
    * - Wire estimate
      - Signals take the kit's fitted mean, and the clock takes M5's own RC because the tree runs on M5 to M7
      - ``setRC.tcl``
 
 Two values do not come straight from the kit. M1's capacitance in ``setRC.tcl`` is a placeholder of 1e-10, so M1 takes
-M2's. ``setRC.tcl`` has no M8 or M9, so these take the extraction rules' wire resistance with M7's capacitance.
+M2's. ``setRC.tcl`` has no M8 or M9, so these take M7's capacitance. The wire resistance of every layer is the
+extraction rules' own, which the extraction after routing uses: ``setRC.tcl`` gives M2 0.0462 kohm/um where the rules
+give 0.0297, M3 0.0363 against 0.0313 and M4 0.0203 against 0.0180. On the route of release 1.1's first build the
+global-route estimate with ``setRC.tcl``'s resistance put 39 of the 500 worst endpoints over the RC correlation
+target, most of them through long M2 to M4 nets, and with the rules' resistance one (``runs/rc-study-1.rst``). Every stage reads ``rc.tcl`` again when it reads the constraints, so a study of other
+layer RC applies its own file after that (``scripts/rc_estimate.tcl``).
 
 The set-up only removes cells or tightens limits. It adds patterns to the don't-use list and never takes one of the
 kit's off it, and it sets no limit looser than the kit's Liberty. The layer RC is an estimate for the flow's own repair,
@@ -267,7 +273,14 @@ macro. The stage reads each branch's depth, from its gate's clock pin to the mea
 trunk, in up to five rounds, to the entry or root net or to a tree net within 40 um whose arrival brings the branch's
 sinks nearest the free-running registers' mean; a trunk within 10 ps stays put. Only the entry and root nets may be
 joined from afar, because a long branch on an inner net delays every register below that net. A trunk that is still
-late has its gates upsized. Run ``cts-4`` records the runs that led to this structure.
+late has its gates upsized. A trunk that still arrives late on the root net, where the entry net would make it early,
+is then tried fed from the entry net through a feed line: one buffer beside the entry buffer that drives the trunk's
+wire, at BUFx4, BUFx8 or BUFx12, or two BUFx4, the second halfway to the trunk, with the trunk's gates at ICGx1 and
+ICGx2. The stage keeps the choice that gives the core clock's registers the least spread, the root net among them,
+and of choices within 1 ps of spread the one nearest the free-running mean. In release 1.1's first build the
+stage-two fill branch stayed on the root net 24 ps late and set the skew (run ``freeze-6``); on ``freeze-6``'s placement
+two BUFx4 bring it to the mean and the spread at this stage from 55.6 to 40.3 ps (run ``cts-5``). Run ``cts-4``
+records the runs that led to this structure.
 
 Make restarts a stage when the content of its inputs changes, not their dates. Each stage has a stamp file
 (``.floorplan.hash``, ``.cts.hash`` and so on) that ``scripts/stamp.sh`` rewrites only when the hash of the stage's
@@ -385,6 +398,14 @@ per-layer capacitance on the detailed route, for the leaf nets and the upper net
 the extracted capacitance per um on each layer. ``scripts/clock_ends.tcl`` lists the ten earliest and latest register
 clock pins at SS with their leaf buffers. The reports go to ``build/ibp/clock_record/``; ``runs/freeze-6.rst`` holds
 the first.
+
+``make rc-study NUM_CORES=2``, after ``make clock-rc-record``, estimates the finished build's global route again under
+other layer RC and sets each against the route's extracted delay on the 500 worst setup endpoints, as the RC
+correlation check does: the kit's ``setRC.tcl``, the technology set-up's own, a capacitance fitted on the other signal
+nets' detailed route, and each of the last two with the clock nets alone scaled to their extracted capacitance
+(``scripts/rc_study.py``, ``scripts/rc_estimate.tcl``, ``scripts/spef_nets.py``). It times the slow corner alone and
+chooses its endpoints afresh, so its figures are a study beside the check and no substitute for it. The reports go to
+``build/ibp/rc_study/``; ``runs/rc-study-1.rst`` holds the first, on ``freeze-6``.
 
 Views and release
 -----------------

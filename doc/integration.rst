@@ -4,8 +4,8 @@ Integration notes
 ``ibp`` is a flat hard block with one instance in each of the chip's 64 cores. It is placed between the branch
 predictor and fetch on its west side and decode on its east side, and the L2-to-instruction-cache fill bus passes
 through it from north to south. The port behaviour is given in the interface description and the design in the
-specification. The figures below are those of release 1.1's build (release notes), run ``freeze-6``, unless a section
-names another run, and the open items at the end of this note qualify them.
+specification. The figures below are those of release 1.1's second build (release notes), run ``freeze-7``, unless a
+section names another run, and the open items at the end of this note qualify them.
 
 Views
 -----
@@ -181,10 +181,10 @@ registers see the edge that the port budgets assume, which means the top level b
 block's insertion delay.
 
 The Liberty views carry each clock's earliest and latest register arrival from the pin as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, and those are the figures of a given build. Run ``freeze-6`` measured these on the
+``max_clock_tree_path`` arcs, and those are the figures of a given build. Run ``freeze-7`` measured these on the
 extracted route of the ECO, from the clock pin to the registers' clock pins:
 
-.. list-table:: Insertion delay and skew (run ``freeze-6``, extracted)
+.. list-table:: Insertion delay and skew (run ``freeze-7``, extracted)
    :header-rows: 1
 
    * - Clock, corner
@@ -193,18 +193,18 @@ extracted route of the ECO, from the clock pin to the registers' clock pins:
      - Skew
      - Macro clock pins
    * - ``clk``, SS
-     - 245.4 to 306.5 ps
-     - 272.6 ps
-     - 61.1 ps
-     - 242.4 to 258.4 ps
+     - 245.0 to 303.7 ps
+     - 267.3 ps
+     - 58.7 ps
+     - 237.8 to 249.6 ps
    * - ``clk``, TT
-     - 184.6 to 237.7 ps
-     - 207.0 ps
-     - 53.1 ps
-     - 179.8 to 195.6 ps
+     - 182.1 to 236.2 ps
+     - 201.6 ps
+     - 54.1 ps
+     - 176.0 to 188.1 ps
    * - ``pclk``, SS
      - 79.1 to 83.6 ps
-     - 81.4 ps
+     - 81.3 ps
      - 4.5 ps
      -
    * - ``pclk``, TT
@@ -275,7 +275,7 @@ the database. ASAP7's scan flip-flop has only an inverting output, so a chain of
      - 85
      - ``trial-2``
 
-Run ``freeze-6`` shifted a 593-bit pattern through all 16 chains of the final database, which is its longest chain of 561
+Run ``freeze-7`` shifted a 593-bit pattern through all 16 chains of the final database, which is its longest chain of 561
 flip-flops and 32 bits more. The spare cells' flip-flops are on no chain.
 
 Power
@@ -307,7 +307,7 @@ drops a bump needs the drop run again. The drop of 3% per rail is the block's ow
 the chip's drop down to the bumps adds to it. Sign-off judges it at the power of the bench's workload at the typical corner, with each SRAM macro counted
 at 1.5 mW on top of its Liberty power.
 
-.. list-table:: Power at the bench workload (run ``signoff-8``)
+.. list-table:: Power at the bench workload (run ``signoff-9``)
    :header-rows: 1
 
    * - Figure
@@ -315,10 +315,10 @@ at 1.5 mW on top of its Liberty power.
      - 64 instances
    * - Power
      - 37.6 mW
-     - 2.40 W
+     - 2.41 W
    * - Supply current at 0.7 V
-     - 53.6 mA
-     - 3.43 A
+     - 53.7 mA
+     - 3.44 A
    * - ``VDD`` bumps, and current per bump
      - 15, 3.6 mA
      - 960
@@ -326,7 +326,7 @@ at 1.5 mW on top of its Liberty power.
      - 10
      - 640
    * - Static drop on ``VDD`` and ``VSS``
-     - 1.03% and 1.31%, both at ``clkbuf_trunk_macros``
+     - 0.99% and 1.27%, both at ``clkbuf_trunk_macros``
      -
 
 Spare cells
@@ -334,11 +334,12 @@ Spare cells
 
 Twenty groups of spare cells stand on a 30 um grid over the core, outside the macros' halos by 2 um, so that every cell
 lies within 30 um of a group. Each group holds two INVx2, two NAND2x1, two NOR2x1, a BUFx2 and a DFFHQNx1 (LVT), with
-every input tied to the group's own TIELOx1 (``spare_NN_tie``) and the flop's clock pin on ``clk``, beside the nearest
+every input tied to the group's own TIELOx1 (``spare_NN_tie``, on the net ``spare_NN_tie_net``) and the flop's clock
+pin on ``clk``, beside the nearest
 free-running register. The combinational cells are dont_touch. A metal-only change cuts a group's inputs from its tie
 net and wires them to the logic. The 180 cells count in the block's cell and power figures. The table is the output
-of ``scripts/spare_list.tcl`` on the final database of run ``freeze-6``, each group at the mean of its cells'
-origins.
+of ``scripts/spare_list.tcl`` on the final database of run ``freeze-7``, the same as on ``freeze-6``'s, each group at
+the mean of its cells' origins.
 
 .. list-table::
    :header-rows: 1
@@ -433,12 +434,13 @@ Open items
 ----------
 
 Release 1.0 is the signed-off release (runs ``freeze-4`` and ``signoff-5`` at the release commit). The figures above are
-those of release 1.1's build, ``freeze-6``, which ``signoff run`` passes (``signoff-8``) but which is not released,
-because it misses two of the project's own targets (``tb/pending``). These qualify them:
+those of release 1.1's second build, ``freeze-7``, which ``signoff run`` passes (``signoff-9``) but which is not
+released, because it misses one of the project's own targets (``tb/pending``). These qualify them:
 
-- The clock skew at SS on the extracted route is 61.1 ps, over the rebuilt tree's 60 ps target; the port budgets count
-  from the mean arrival, which the Liberty views and the release SDC carry.
-- The global-route estimate of the clock network runs about 25 ps late against the extraction (RC correlation 7.52%
-  against 5%). Every figure above is from the extracted route, so none of them depends on the estimate.
-- Hold at FF is +10.0 ps inside the block after the ECO's own route, and the top level is not asked to repair any
-  path.
+- The global-route estimate runs late against the extraction on the east edge's outputs (RC correlation 7.89%
+  against 5%): about 25 ps of clock latency and the long wires to the output buffers. Every figure above is from the
+  extracted route, so none of them depends on the estimate.
+- The clock skew at SS on the extracted route is 58.7 ps, 1.3 ps inside the rebuilt tree's 60 ps target; the port
+  budgets count from the mean arrival, which the Liberty views and the release SDC carry.
+- Hold at FF is +10.1 ps inside the block after the ECO's own route and +8.8 ps in sign-off's analysis, and the top
+  level is not asked to repair any path.

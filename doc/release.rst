@@ -4,8 +4,8 @@ Release notes
 Release 1.1 (not cut)
 ---------------------
 
-Release 1.1 is built and its sign-off run passes, but it is not cut, because its build misses two of the project's own
-targets (see "Open items" below). Release 1.0 remains the release.
+Release 1.1 is built twice, and the second build's sign-off run passes, but it is not cut, because that build misses
+one of the project's own targets, the RC correlation (see "Open items" below). Release 1.0 remains the release.
 
 .. list-table::
    :widths: 30 70
@@ -18,32 +18,36 @@ targets (see "Open items" below). Release 1.0 remains the release.
      - commit ``7acf59b`` (RTL freeze), with the elaboration check on ``LANES`` of design review H5, whose synthesis
        gives the netlist of ``7acf59b`` byte for byte
    * - Build and sign-off
-     - one ``make signoff`` on a clean clone of ``29892a8``: every stage to GDS, then the whole ``signoff run --record``
-       (``signoff-7``, which failed on two faults that could not run their clean case) and every check of the
-       project's own (run ``freeze-6``, ``runs/freeze-6.rst``). ``make signoff`` at ``dfc01ff``, which changes the two
-       faults and the list of open items and no stage's input, ran the sign-off again on the same build
-       (``signoff-8``). The first such build,
-       ``freeze-5`` at ``76b613e``, reached GDS and lost its sign-off to a machine stop (``runs/freeze-5.rst``)
+     - one ``make signoff`` on a clean clone of ``87eff96``: every stage to GDS, then the whole ``signoff run
+       --record`` (``signoff-9``, SIGNOFF PASS) and every check of the project's own (run ``freeze-7``,
+       ``runs/freeze-7.rst``). The first build, ``freeze-6`` at ``29892a8`` with its sign-off runs ``signoff-7`` and
+       ``signoff-8``, missed the tree's skew target as well (``runs/freeze-6.rst``); ``freeze-5`` at ``76b613e``
+       reached GDS and lost its sign-off to a machine stop (``runs/freeze-5.rst``)
    * - Release commit
      - none: the release is not cut, and no ``signoff run --release`` was made
    * - Records
-     - ``runs/freeze-6.rst`` (the build, its two sign-off runs and its hand-off), ``runs/freeze-5.rst`` (the
-       interrupted build), ``runs/cts-4.rst`` (the tree runs), ``runs/eco-3.rst`` (the ECO's second round),
-       ``runs/power-1.rst`` and ``runs/power-2.rst`` (power by group, unit and tree level of 1.0 and the 1.1 build),
-       ``runs/signoff.csv``
+     - ``runs/freeze-7.rst`` (the second build, its sign-off run and its tree and power), ``runs/freeze-6.rst`` (the
+       first build), ``runs/freeze-5.rst`` (the interrupted build), ``runs/cts-4.rst`` and ``runs/cts-5.rst`` (the
+       tree runs), ``runs/eco-3.rst`` (the ECO's second round), ``runs/rc-study-1.rst`` and ``runs/rc-study-2.rst``
+       (the layer RC of the global-route estimate), ``runs/power-1.rst`` and ``runs/power-2.rst`` (power by group,
+       unit and tree level of 1.0 and the first 1.1 build), ``runs/signoff.csv``
 
 Release 1.1 recovers power in the clock network and fixes the seven findings of the review of 1.0 (design review,
-section "Review of release 1.0"). Its build keeps every target of 1.0 but the RC correlation.
+section "Review of release 1.0"). Its second build keeps every target of 1.0 but the RC correlation.
 
 What changed
 ~~~~~~~~~~~~
 
-- The clock tree is rebuilt (flow description, section "Stages"; run ``cts-4``). BUFx4 leaves and buffers sized for
-  their loads replace release 1.0's BUFx16f throughout, with no dummy loads and no delay buffers at the root. An entry
-  buffer at the ``clk`` pin lets the deep gated branches start ahead of the root, and each cluster of clock gates and
-  the macros join the register tree through a trunk where their registers meet the free-running mean.
-- Placement adds 20 groups of spare cells (integration notes, section "Spare cells") and buffers ``scan_en`` and
-  ``scan_mode`` at their pins.
+- The clock tree is rebuilt (flow description, section "Stages"; runs ``cts-4`` and ``cts-5``). BUFx4 leaves and
+  buffers sized for their loads replace release 1.0's BUFx16f throughout, with no dummy loads and no delay buffers at
+  the root. An entry buffer at the ``clk`` pin lets the deep gated branches start ahead of the root, and each cluster
+  of clock gates and the macros join the register tree through a trunk where their registers meet the free-running
+  mean. A gated trunk that is late on the root net and early on the entry net hangs on a feed line of one or two
+  buffers from the entry net; in ``freeze-7`` that is the stage-two fill branch, on two BUFx4.
+- The technology set-up's layer RC takes the extraction rules' wire resistance on every layer, in place of the
+  kit's ``setRC.tcl`` figures, which are higher on M1 to M4 (flow description, section "Technology set-up").
+- Placement adds 20 groups of spare cells (integration notes, section "Spare cells"), each with its tie net named
+  apart from its tie cell, and buffers ``scan_en`` and ``scan_mode`` at their pins.
 - The ECO runs a second round on its own extraction when its route leaves setup or hold under its margins, and routes
   again, before its incremental route, every net whose stored wire has a joint inside one of its own pins (DRT-1231).
 - The release carries plain SDC for each mode and corner in place of the block's own (integration notes, section
@@ -60,56 +64,63 @@ Power and clock tree
 
    * - Figure
      - Release 1.0 (``freeze-4``, ``signoff-5``)
-     - Release 1.1 build (``freeze-6``, ``signoff-8``)
+     - Release 1.1's first build (``freeze-6``, ``signoff-8``)
+     - Release 1.1's second build (``freeze-7``, ``signoff-9``)
    * - Standard-cell power (goal at most 16.0 mW)
      - 17.85 mW
      - 14.90 mW
+     - 14.92 mW
    * - ``clock_power_mw`` (goal at most 3.0 mW)
      - 5.15 mW
      - 2.18 mW
+     - 2.19 mW
    * - ``sequential_power_mw``, ``combinational_power_mw``
      - 5.61 mW, 7.09 mW
      - 5.68 mW, 7.03 mW
+     - 5.69 mW, 7.05 mW
    * - ``macro_power_mw``, ``power_mw``
      - 22.66 mW, 40.51 mW
      - 22.66 mW, 37.55 mW
+     - 22.66 mW, 37.58 mW
    * - ``clk`` tree buffers
      - 874 BUFx16f, 12 BUFx4, 162 dummy loads, 3 delay buffers at the root
      - 358 BUFx4, 95 BUFx8, 100 BUFx12, 13 BUFx16f
-   * - Cells from the port to a free-running register
+     - 360 BUFx4, 95 BUFx8, 100 BUFx12, 13 BUFx16f
+   * - Cells from the port to a register
      - 9
-     - 6
+     - 6 to 7
+     - 6 to 8 (8 on the feed line)
    * - Register latency at SS, skew (target 60 ps in 1.1)
      - 292.1 to 390.7 ps, 98.6 ps
      - 245.4 to 306.5 ps, 61.1 ps
+     - 245.0 to 303.7 ps, 58.7 ps
    * - Hold cells
      - 2,210
      - 1,653
+     - 1,717
    * - Setup at SS, hold at FF
      - +29.5 ps, +4.1 ps
      - +44.0 ps, +10.0 ps
+     - +40.9 ps, +8.8 ps (+10.1 ps on the ECO's own extraction)
 
-The figures of the 1.1 build are those of ``runs/power-2.rst`` and ``runs/freeze-6.rst``.
+The figures of the 1.1 builds are those of ``runs/power-2.rst``, ``runs/freeze-6.rst`` and ``runs/freeze-7.rst``.
 
 Open items
 ~~~~~~~~~~
 
-``tb/pending``, the one list of open items that ``signoff run`` reads, lists the two misses of the project's own
+``tb/pending``, the one list of open items that ``signoff run`` reads, lists the one miss of the project's own
 targets, in place of its locked wildcard row:
 
-- RC correlation: worst 7.52% (39 of the 500 endpoints over 5%), against 4.62% in 1.0. The global-route estimate
-  overstates the wire capacitance of the tree's nets by 21%, mostly through a longer route of the short leaf nets, and
-  the rebuilt tree's smaller buffers turn it into about 25 ps of clock latency (``runs/freeze-6.rst``, "RC correlation"). The fix, a calibration of the estimate's layer RC,
-  needs a new build.
-- Clock skew at SS: 61.1 ps against 60 ps on ``freeze-6``, 59.2 ps on ``freeze-5``. The ends are known: a leaf of two
-  registers under ``u_steer``'s pick gate, and the stage-two fill registers. The fix in the tree stage needs a new
-  build.
+- RC correlation: worst 7.89% (5 of the 500 endpoints over 5%) on ``freeze-7``, 7.52% (39 over) on ``freeze-6``,
+  against 4.62% in 1.0. The misses are the east edge's outputs, whose estimate carries the clock's excess of about
+  25 ps and long upright wires to the output buffers that extract at about two thirds of the per-layer table. No
+  layer RC tried holds on both builds' routes (``runs/rc-study-1.rst``, ``runs/rc-study-2.rst``); the next step is in
+  those output paths, and needs a new build.
 
 Also open, without a pending row:
 
-- Placement names each spare group's tie net like its tie cell. The final stage renames them, so the final and
-  hand-off netlists are sound, but the netlist of an earlier database does not compile. The faults now break the final
-  database, which is the one that ``make signoff`` judges.
+- The tree's skew on ``freeze-7`` is 58.7 ps against 60 ps, a margin of 1.3 ps; its late end is the stage-one fill
+  registers, which the extraction moved 11 ps later than the tree stage's estimate.
 - A build repeats exactly only on the same kind of host: ``freeze-6`` repeated ``freeze-5`` through the tree, and not
   from global routing on.
 - Clock slew at SS reaches 56.7 ps at a few pins, over the tree's own 55 ps target and inside the 60 ps limit at TT.

@@ -314,3 +314,47 @@ last column.
      - 0
      - 12,343
      - ``power-2.rst``
+   * - rc-study-1
+     - 7acf59b
+     - the global-route estimate of ``freeze-6``'s route under five layer RC variants against its extraction: the
+       extraction rules' resistance leaves one endpoint over 5% where the kit's left 58 on the study's list
+     - +29.3 (estimate)
+     - 0
+     - not timed
+     - 0
+     - not routed again
+     - 12,343
+     - ``rc-study-1.rst``
+   * - cts-5
+     - 7acf59b
+     - tree stage and global route on ``freeze-6``'s placement with the feed line and the rules' resistance: the
+       stage-two fill branch on two BUFx4 from the entry net, register spread 40.3 ps against 55.6 ps
+     - +29.3 (global route)
+     - 0
+     - +11.7 SS, +4.5 FF (global route)
+     - 0
+     - not routed
+     - 12,324
+     - ``cts-5.rst``
+   * - freeze-7
+     - 7acf59b
+     - ``make signoff`` on a clean clone of ``87eff96`` (release 1.1's second build): GDS; ``signoff-9`` passed;
+       skew 58.7 ps at SS; RC correlation missed (7.89%, 5 over)
+     - +40.9 (sign-off)
+     - 0
+     - +22.0 SS, +8.8 FF (sign-off)
+     - 0
+     - 0
+     - 12,348
+     - ``freeze-7.rst``
+   * - rc-study-2
+     - 7acf59b
+     - the variants of ``rc-study-1`` on ``freeze-7``'s route: the clock nets scaled apart pass there (worst 4.81%)
+       and left 13 over on ``freeze-6``'s
+     - +29.3 (estimate)
+     - 0
+     - not timed
+     - 0
+     - not routed again
+     - 12,348
+     - ``rc-study-2.rst``

@@ -1,17 +1,17 @@
 name,figure,value
 ibp,bench_cycles,550
 ibp,bench_rate_pct,100
-ibp,cell_area_um2,8841.03
-ibp,cell_power_mw,14.8956
+ibp,cell_area_um2,8846.58
+ibp,cell_power_mw,14.9233
 ibp,core_area_um2,26048.2
 ibp,die_area_um2,26764.4
 ibp,excepted_endpoints,2587
 ibp,exceptions,9
-ibp,hold_slack_ns,0.010015
+ibp,hold_slack_ns,0.008809
 ibp,max_delays_ns,11.25
 ibp,period_ns,1.25
-ibp,power_mw,37.5517
-ibp,setup_slack_ns,0.043958
+ibp,power_mw,37.5794
+ibp,setup_slack_ns,0.040851
 ibp,synth_cells,65123
 ibp,timed_endpoints,39749
-ibp,wire_length_um,530677
+ibp,wire_length_um,530744

@@ -594,3 +594,88 @@ open.
      - ``cts-5``: 40.3 ps of spread at the tree stage, 55.6 ps on the root net. ``freeze-7``: skew 58.7 ps at SS
        on the extracted route, ``make clock-check`` passing; the early end is that leaf (245.0 ps) and the late end the
        stage-one fill registers (303.7 ps), so the margin to the target is small.
+
+Review of release 1.1's second build
+------------------------------------
+
+A review of the two flow changes that ``freeze-7`` carries, the tree stage's feed line and the layer RC's resistance,
+with the RC study's scripts, read the code and worked each case on paper and on ``freeze-7``'s stored results. It
+found no fault that stops the flow or builds a wrong netlist, and these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - J1
+     - The feed line's choice depends on the order of its trials: each trial is set against the best so far, so the
+       1 ps band can drift. Trials of spread and error (40.0, 20), (40.9, 10), (41.8, 5) after the root net keep the
+       third, 1.8 ps above the least spread, where the stated rule keeps the second.
+     - minor
+     - Open. Keep every trial's result, take the least spread, then the least error within 1 ps of it. The stage
+       script is left as ``freeze-7`` built it until its next change, since an edit restarts the stage.
+     - The review replayed ``cts-5``'s logged trials under both rules: the same choice, two BUFx4 and ICGx1. No test
+       of the order yet.
+   * - J2
+     - The feed line's trials run before the tree's slew repair, which may resize the feed buffers afterwards, and the
+       second buffer's halfway point is not kept out of the macros: for a trunk at (155.5, 66.4) it would fall inside
+       the macro of column 3, row 0, and detailed placement would move it about 4.5 um.
+     - note
+     - Open: leave the feed buffers out of the slew repair or repair inside each trial, and keep the halfway point out
+       of the macros' halos.
+     - ``freeze-7``: both feed buffers stayed BUFx4, at (99.9, 2.4) and (132.5, 4.1), outside every macro.
+   * - J3
+     - The stage's comment and the flow description said the feed line is tried only where the entry net would make
+       the trunk early, which no code checks; the settings' comment says the feed is chosen for the free-running mean,
+       where the rule takes the least spread first; the flow description's settings table lacked
+       ``cts(feed_buffers)``.
+     - minor
+     - The flow description now states the rule as coded and lists ``cts(feed_buffers)``. The comments in the stage
+       script and the settings wait for their next change, since an edit to either restarts stages.
+     - Reading ``doc/flow.rst``, section "Stages", against ``flow/cts.tcl``.
+   * - J4
+     - From before the feed line: the tree stage divides by the number of macro clock gates, so a block without
+       macros stops, and it places the entry buffer and the first feed buffer just above the clock pin, which assumes
+       a pin on the south edge.
+     - note
+     - Open; ibp has twelve macros and its clock pin on the south edge.
+     - None.
+   * - J5
+     - The technology set-up's comment quoted the study's 6.34% beside the check's 39 endpoints as one result, and
+       cited a run record that holds neither.
+     - minor
+     - The comment now gives the check's figures on both builds and the study's on ``freeze-6``'s route, each with
+       its run. The set-up's output is unchanged byte for byte.
+     - The set-up run again on the kit gives the same seven files as ``freeze-7``'s.
+   * - J6
+     - The vias keep ``setRC.tcl``'s resistance while the wires take the extraction rules', since the rules have no
+       via figure and the technology LEF none either; the effect on the estimate is not measured.
+     - note
+     - Open.
+     - None.
+   * - J7
+     - The RC study chose its 500 endpoints afresh, on port budgets counted from another reference register, so its
+       counts differed from the check's (58 against 39 on ``freeze-6`` with the kit's RC, 3 against 5 on
+       ``freeze-7``), and it dropped endpoints that the extracted list lacked without a word.
+     - minor
+     - ``scripts/rc_estimate.tcl`` now times the stage's own listed endpoints, and ``scripts/rc_study.py`` takes the
+       check's 500 by the stage's slack and fails on one without an extracted delay.
+     - ``rc-study-1``: the ``kit`` line repeats the check on ``freeze-6`` (7.52%, 39 over); ``rc-study-2``: the
+       ``rules`` line repeats it on ``freeze-7`` (7.89%, 5 over).
+   * - J8
+     - 33 endpoints stand twice in the global-route stage's list with different arrivals (``u_apb/prdata_q[0]``: 318.2
+       and 488.9 ps), and the RC correlation check keeps the last line of each. All of them sit above 900 ps of slack,
+       outside the 500 today; one inside would be judged on the wrong path.
+     - minor
+     - Open in the check: keep each endpoint's lowest slack, with a failing case in ``tests/cases``. The study already
+       keeps the lowest.
+     - None yet.
+   * - J9
+     - The study printed a signed median beside the check's median of the absolute error under one name.
+     - note
+     - The study's lines now say ``signed median``.
+     - ``rc-study-1``, ``rc-study-2``.

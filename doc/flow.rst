@@ -92,6 +92,8 @@ A block provides four things, and the stage scripts are shared.
        ``cts(branch_distance_cost)``
      - How a trunk chooses the net it joins: inner nets within the reach in um, rounds, the mismatch in ps that moves
        it, its wire's delay in ps per um, and the cost in ps of each um of wire.
+   * - ``cts(feed_buffers)``
+     - The sizes of feed buffer tried for a trunk still late on the root net, the first also for a feed line of two.
    * - ``route(max_layer)``
      - Top signal layer. Signals route from M2 and the tree from M5 up to it.
 
@@ -273,8 +275,8 @@ macro. The stage reads each branch's depth, from its gate's clock pin to the mea
 trunk, in up to five rounds, to the entry or root net or to a tree net within 40 um whose arrival brings the branch's
 sinks nearest the free-running registers' mean; a trunk within 10 ps stays put. Only the entry and root nets may be
 joined from afar, because a long branch on an inner net delays every register below that net. A trunk that is still
-late has its gates upsized. A trunk that still arrives late on the root net, where the entry net would make it early,
-is then tried fed from the entry net through a feed line: one buffer beside the entry buffer that drives the trunk's
+late has its gates upsized. A trunk that still arrives late on the root net is then tried fed from the entry net
+through a feed line: one buffer beside the entry buffer that drives the trunk's
 wire, at BUFx4, BUFx8 or BUFx12, or two BUFx4, the second halfway to the trunk, with the trunk's gates at ICGx1 and
 ICGx2. The stage keeps the choice that gives the core clock's registers the least spread, the root net among them,
 and of choices within 1 ps of spread the one nearest the free-running mean. In release 1.1's first build the

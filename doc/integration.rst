@@ -34,14 +34,14 @@ arrival at the file's corner is folded into the value. Because the block is time
 early and a late arrival, and each file uses the same one that the block's own analysis uses, the late arrival in every
 ``-max`` delay and the early arrival in every ``-min`` delay. The arrival is added to input delays and subtracted from
 output delays, so a release file times each port as the block's own constraints do (the ``fetch_`` inputs at SS, for
-example, get 690 ps plus 270.7 ps, or 960.7 ps, for ``-max``). The figures below are those of run ``freeze-6``. A
+example, get 690 ps plus 265.7 ps, or 955.7 ps, for ``-max``). The figures below are those of run ``freeze-7``. A
 later build changes them, and the header of each file states its own. The mean is taken midway between each register's
 early and late arrival, whereas the insertion delays under "Clocks" are late arrivals. The 10 ns bound from the resets
 to the handshake outputs in shift leaves clock latency out, so in the release files it is lowered on those outputs by
-the arrival that their delays hold (to 9,731.3 ps on the ``clk`` outputs and 9,918.6 ps on the APB outputs in the
+the arrival that their delays hold (to 9,736.4 ps on the ``clk`` outputs and 9,918.7 ps on the APB outputs in the
 shift file at SS).
 
-.. list-table:: Release constraints and the clock arrival folded into their port delays (run ``freeze-6``)
+.. list-table:: Release constraints and the clock arrival folded into their port delays (run ``freeze-7``)
    :header-rows: 1
    :widths: 22 8 10 30 30
 
@@ -53,23 +53,23 @@ shift file at SS).
    * - ``ibp_func_slow.sdc``
      - func
      - SS
-     - 234.2, 270.7 ps (252.4 ps)
-     - 69.3, 81.4 ps (75.3 ps)
+     - 229.1, 265.7 ps (247.4 ps)
+     - 69.3, 81.3 ps (75.3 ps)
    * - ``ibp_func_fast.sdc``
      - func
      - FF
-     - 145.1, 170.4 ps (157.8 ps)
-     - 40.4, 46.9 ps (43.6 ps)
+     - 140.7, 164.7 ps (152.7 ps)
+     - 40.3, 46.9 ps (43.6 ps)
    * - ``ibp_shift_slow.sdc``
      - shift
      - SS
-     - 231.2, 268.7 ps (250.0 ps)
-     - 69.3, 81.4 ps (75.3 ps)
+     - 226.8, 263.6 ps (245.2 ps)
+     - 69.3, 81.3 ps (75.3 ps)
    * - ``ibp_shift_fast.sdc``
      - shift
      - FF
-     - 144.8, 166.8 ps (155.8 ps)
-     - 40.4, 46.9 ps (43.6 ps)
+     - 141.6, 162.9 ps (152.3 ps)
+     - 40.3, 46.9 ps (43.6 ps)
 
 The shift figures differ from the func ones because, with ``scan_en`` held at 1, OpenSTA carries no rising ``clk`` edge
 through the clock gates, so in shift the mean and the reference register come from the registers on ungated clocks

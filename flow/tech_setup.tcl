@@ -130,9 +130,10 @@ foreach {name list} [list dont_use $dont_use clock_cells [concat $clock_buffers 
 # there is a placeholder, so M1 takes M2's. M8 and M9 carry only power; setRC.tcl lacks them, so they take M7's.
 # Resistance: every layer takes the extraction rules' own wire resistance, which the extraction after routing uses.
 # setRC.tcl's resistance is higher on M1 to M4 (M2 0.0462 against the rules' 0.0297 kohm/um, M3 0.0363 against 0.0313,
-# M4 0.0203 against 0.0180), and with it the global-route estimate of release 1.1's first build put long M2 to M4 nets
-# up to 17 ps above their extracted delay; the estimate on that route with the rules' resistance fell from 7.52% worst
-# error (39 of 500 endpoints over 5%) to 6.34% (one over) (run freeze-6, "RC correlation").
+# M4 0.0203 against 0.0180). With setRC.tcl's resistance the RC correlation check found 39 of its 500 endpoints over
+# 5% on release 1.1's first build (7.52% worst, run freeze-6), most of them through long M2 to M4 nets; the same
+# route's estimate with the rules' resistance leaves one over (6.34%, run rc-study-1), and the second build, made with
+# it, five (7.89%, run freeze-7). The vias keep setRC.tcl's resistance, since the rules have none.
 set layer_rc {}
 set via_rc {}
 set rc_source [open $platform/setRC.tcl]

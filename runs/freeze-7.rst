@@ -191,4 +191,13 @@ extracts at about 0.1 fF/um against the per-layer table's 0.15 to 0.17. It stays
 Hand-off
 --------
 
+``make views release views-test NUM_CORES=10`` ran in the clone after the sign-off run and the power record. The
+release SDC of each mode and corner holds the block's own constraints within 1 ps on every port (largest difference
+0.041 ps, ``dec_slot[371]`` output hold in shift at FF); the Liberty views' 9,062 port arcs lie within 5 ps of the flat
+block at SS and FF; the LEF abstract matches the database (2,272 pins, outline 199.854 x 133.92 um); and each of the
+views checks fails on its broken copy. ``make release`` wrote a manifest of 21 files, marked ``commit 87eff9635844
+(dirty)``, since the sign-off run's ``--record`` had rewritten ``runs/signoff.csv`` in the clone. The folded clock
+arrivals of the release SDC (``clk`` at SS: 229.1 ps early, 265.7 ps late) are in the integration notes, section
+"Constraints". The spare cells stand where ``freeze-6`` put them (``scripts/spare_list.tcl``, the same table).
+
 The layout picture of the final database is ``runs/freeze-7-final.png`` (``scripts/layout_picture.tcl``).

@@ -26,23 +26,27 @@ by side:
   ``rules`` with every layer's capacitance times 0.824, the record's extracted over estimated clock wire capacitance
   (3,062 over 3,716 fF); ``scripts/spef_nets.py`` keeps their nets of that estimate, which is read over the first.
 
-``scripts/rc_study.py compare`` then takes, as the check does, the 500 worst endpoints by estimated slack, here among
-those that the extracted list also holds, and compares the arrivals. The study times the slow corner alone (with a
-second corner defined, ``read_spef`` of the clock nets dropped every other net's estimate) and picks the port budgets'
-reference register on its own placement estimate, so its endpoint list is not the stage's: the ``kit`` line repeats
-the stage's worst error (7.52% at ``dec_slot_valid[2]``) and median, but counts 58 endpoints over where the check
-counted 39 on the stage's list.
+``scripts/rc_study.py compare`` then takes the check's 500 endpoints, the stage's worst by its own slack in
+``5_1_worst_endpoints.txt``, whose arrivals ``scripts/rc_estimate.tcl`` times under each variant, and compares them
+with the extracted arrivals. The study times the slow corner alone (with a second corner defined, ``read_spef`` of the
+clock nets dropped every other net's estimate); an arrival does not depend on the other corner. The ``kit`` line
+repeats the check's own result on this build: 7.52% worst at ``dec_slot_valid[2]`` and 39 endpoints over. The median
+printed is the signed one, where the check prints the median of the absolute error.
+
+A first version of the study chose its 500 endpoints afresh, on its own port budgets, and counted 58 over for ``kit``
+where the check counted 39; a review of the scripts found it, and the figures below are from the corrected
+``scripts/rc_estimate.tcl`` and ``scripts/rc_study.py`` (commit given in ``runs/runs.rst``), at 1 thread a variant.
 
 Result
 ------
 
 ::
 
-    kit          median +2.84%  lowest -1.36% (dec_slot[239])  highest +7.52% (dec_slot_valid[2])  over 5%: 58
-    rules        median +2.27%  lowest -2.24% (dec_slot[239])  highest +6.34% (dec_slot_valid[2])  over 5%: 1
-    signal_fit   median +3.30%  lowest -1.10% (dec_slot[239])  highest +8.94% (dec_slot_valid[2])  over 5%: 9
-    rules_clock  median -0.03%  lowest -5.30% (dec_slot[239])  highest +4.94% (u_csr/counter[5][21]$_SDFF_PP0_/D)  over 5%: 13
-    signal_fit_clock median +0.03%  lowest -5.19% (dec_slot[239])  highest +4.99% (u_csr/counter[5][21]$_SDFF_PP0_/D)  over 5%: 5
+    kit              signed median +2.83%  lowest -1.36% (dec_slot[239])  highest +7.52% (dec_slot_valid[2])  over 5%: 39
+    rules            signed median +1.95%  lowest -2.24% (dec_slot[239])  highest +6.34% (dec_slot_valid[2])  over 5%: 1
+    signal_fit       signed median +3.06%  lowest -1.10% (dec_slot[239])  highest +8.94% (dec_slot_valid[2])  over 5%: 8
+    rules_clock      signed median -0.47%  lowest -5.30% (dec_slot[239])  highest +3.22% (dec_slot_valid[2])  over 5%: 13
+    signal_fit_clock signed median -0.25%  lowest -5.19% (dec_slot[239])  highest +4.72% (dec_slot_valid[2])  over 5%: 5
 
 - The extraction rules' resistance removes most of the misses: the long M2 to M4 nets lose their excess (on the
   ``wmask_in`` paths of the ``u_tagged_table`` macros the last wire was estimated at 30.3 ps against 13.6 ps
@@ -51,7 +55,8 @@ Result
 - A capacitance fitted on the signal nets' detailed route raises every estimate, since the global route of the short
   nets is longer than the detailed one, so a capacitance per um of detailed route overstates them further; it makes
   things worse.
-- Scaling the clock nets alone to their extracted capacitance centres the errors (median near 0) but widens them:
+- Scaling the clock nets alone to their extracted capacitance centres the errors (median near 0) but moves them all
+  down:
   the clock's excess of 15 to 25 ps had hidden an under-estimate of the same size on the data paths to
   ``dec_slot``, where a net of 87 fF driven by ``u_steer/place6213`` has 40 ps more wire delay extracted than
   estimated, and those endpoints fall to -5.3%. The errors of the data paths alone span about 10%, so no scale of the

@@ -317,7 +317,7 @@ last column.
    * - rc-study-1
      - 7acf59b
      - the global-route estimate of ``freeze-6``'s route under five layer RC variants against its extraction: the
-       extraction rules' resistance leaves one endpoint over 5% where the kit's left 58 on the study's list
+       extraction rules' resistance leaves one endpoint over 5% where the kit's left 39, as the check found
      - +29.3 (estimate)
      - 0
      - not timed
@@ -349,8 +349,8 @@ last column.
      - ``freeze-7.rst``
    * - rc-study-2
      - 7acf59b
-     - the variants of ``rc-study-1`` on ``freeze-7``'s route: the clock nets scaled apart pass there (worst 4.81%)
-       and left 13 over on ``freeze-6``'s
+     - the variants of ``rc-study-1`` on ``freeze-7``'s route: the clock nets scaled apart pass there (-4.10% to
+       +4.81%) and left 13 over on ``freeze-6``'s
      - +29.3 (estimate)
      - 0
      - not timed

@@ -1,5 +1,6 @@
-# Global-route estimate of the 500 worst setup endpoints at SS on a global-route database, with the layer RC of a
-# given file in place of the technology set-up's, as the global-route stage writes them (5_1_worst_endpoints.txt).
+# Global-route estimate at SS of the global-route stage's listed setup endpoints (5_1_worst_endpoints.txt) on its
+# database, with the layer RC of a given file in place of the technology set-up's; each line adds the stage's own
+# slack, by which the check picks its 500.
 # With CLOCK_RC, the clock nets take a second global-route estimate under that file's layer RC, which replaces the
 # first on them alone.
 # ODB=... RC=... [CLOCK_RC=... PYTHON=...] OUT=... BUILD=... TECH_DIR=... openroad -no_init -exit scripts/rc_estimate.tcl
@@ -46,10 +47,34 @@ if {[info exists ::env(CLOCK_RC)] && $::env(CLOCK_RC) ne ""} {
   read_spef $::env(OUT)/clock_nets.spef
 }
 
+# the endpoints are the global-route stage's own list, so that the study compares the same paths as the check; an
+# endpoint listed twice keeps its worst path
+set source [open $::env(BUILD)/5_1_worst_endpoints.txt]
 set report [open $::env(OUT)/5_1_worst_endpoints.txt w]
-puts $report "# endpoint arrival_ps required_ps slack_ps (slow corner, global-route estimate under $::env(RC))"
-foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
-  puts $report [format "%s %.2f %.2f %.2f" [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end data_arrival_time]] \
-    [sta::time_sta_ui [$path_end data_required_time]] [sta::time_sta_ui [$path_end slack]]]
+puts $report "# endpoint arrival_ps required_ps slack_ps (slow corner, global-route estimate under $::env(RC), on the stage's endpoints)"
+set timed 0
+foreach line [split [read $source] \n] {
+  if {$line eq "" || [string match #* $line]} {
+    continue
+  }
+  set endpoint [lindex $line 0]
+  set pin [get_pins -quiet $endpoint]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $endpoint]
+  }
+  if {$pin eq ""} {
+    error "endpoint $endpoint of the stage's list is not in $::env(ODB)"
+  }
+  set path_end [lindex [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1] 0]
+  if {$path_end eq ""} {
+    error "no path to $endpoint"
+  }
+  puts $report [format "%s %.2f %.2f %.2f %s" $endpoint [sta::time_sta_ui [$path_end data_arrival_time]] \
+    [sta::time_sta_ui [$path_end data_required_time]] [sta::time_sta_ui [$path_end slack]] [lindex $line 3]]
+  incr timed
 }
+close $source
 close $report
+if {!$timed} {
+  error "the stage's list $::env(BUILD)/5_1_worst_endpoints.txt holds no endpoint"
+}

@@ -10,8 +10,9 @@
         clock.rc      for the clock nets alone: rules, with every layer's capacitance scaled by the record's ratio of
                       extracted to estimated clock wire capacitance
   rc_study.py compare EXTRACTED_ENDPOINTS VARIANT_DIR...
-      compares each variant's 500 worst setup endpoints (rc_estimate.tcl) with the extracted list of the route, on
-      the endpoints that both hold, as the RC correlation check does, and prints one line a variant.
+      compares each variant's estimate (rc_estimate.tcl) with the route's extracted list on the 500 endpoints that the
+      check takes, the stage's worst by its own slack, and prints one line a variant; an endpoint listed twice keeps
+      its worst path, where the check keeps its last line.
 
 The study shows how far each estimate departs; it is no sign-off, and the RC correlation check stays the measure.
 """
@@ -89,7 +90,8 @@ def variants(rc_path, setrc_path, split_path, out):
           f"signal fit on {', '.join(sorted(fit))}")
 
 
-def read_endpoints(path):
+def read_endpoints(path, fields):
+    """endpoint -> (arrival, slack by which the 500 are picked); an endpoint listed twice keeps its lower slack"""
     if not os.path.exists(path):
         fail(f"{path} is missing")
     table = {}
@@ -97,26 +99,34 @@ def read_endpoints(path):
         for number, line in enumerate(handle, 1):
             if not line.strip() or line.startswith("#"):
                 continue
-            fields = line.split()
-            if len(fields) != 4:
-                fail(f"{path}:{number} is not 'endpoint arrival required slack'")
-            table[fields[0]] = (float(fields[1]), float(fields[3]))
+            parts = line.split()
+            if len(parts) != fields:
+                fail(f"{path}:{number} has {len(parts)} fields, expected {fields}")
+            try:
+                arrival, slack = float(parts[1]), float(parts[fields - 1])
+            except ValueError:
+                fail(f"{path}:{number} has no number for the arrival or slack")
+            if parts[0] not in table or slack < table[parts[0]][1]:
+                table[parts[0]] = (arrival, slack)
     if not table:
         fail(f"{path} holds no endpoint")
     return table
 
 
 def compare(extracted_path, directories):
-    extracted = read_endpoints(extracted_path)
+    extracted = read_endpoints(extracted_path, 4)
     for directory in directories:
-        estimate = read_endpoints(os.path.join(directory, "5_1_worst_endpoints.txt"))
-        common = [endpoint for endpoint in sorted(estimate, key=lambda e: estimate[e][1]) if endpoint in extracted]
-        worst = common[:COUNT]
+        # each line: endpoint, arrival, required and slack under the variant, and the stage's own slack
+        estimate = read_endpoints(os.path.join(directory, "5_1_worst_endpoints.txt"), 5)
+        worst = sorted(estimate, key=lambda endpoint: estimate[endpoint][1])[:COUNT]
         if len(worst) < COUNT:
-            fail(f"{directory}: only {len(worst)} endpoints in common with {extracted_path}")
+            fail(f"{directory}: {len(worst)} endpoints, expected {COUNT}")
+        missing = [endpoint for endpoint in worst if endpoint not in extracted]
+        if missing:
+            fail(f"{directory}: {len(missing)} endpoints have no extracted delay, first {missing[0]}")
         errors = sorted((100.0 * (estimate[e][0] - extracted[e][0]) / extracted[e][0], e) for e in worst)
         over = sum(1 for error, _ in errors if abs(error) > LIMIT_PCT)
-        print(f"{os.path.basename(directory.rstrip('/')):12s} median {statistics.median(e for e, _ in errors):+.2f}%  "
+        print(f"{os.path.basename(directory.rstrip('/')):16s} signed median {statistics.median(e for e, _ in errors):+.2f}%  "
               f"lowest {errors[0][0]:+.2f}% ({errors[0][1]})  highest {errors[-1][0]:+.2f}% ({errors[-1][1]})  "
               f"over {LIMIT_PCT:.0f}%: {over}")
 

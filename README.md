@@ -38,8 +38,9 @@ with the lock (limits and bench) compared. It meets both power goals of release 
 16.0 mW and clock-network power at most 3.0 mW at the bench workload) and every target of release 1.0 and every
 check of the project's own but one: the RC correlation of the global-route estimate (worst 7.89% against 5%), which
 stands in `tb/pending`, the one list of open items. The first build, `freeze-6` at `29892a8`, also missed the tree's
-skew target, which `freeze-7` meets. The commits after `87eff96` add study scripts, records and documents and change
-no stage's input, so `make signoff` at the last commit rebuilds `freeze-7`. The right-hand column gives `freeze-7`'s
+skew target, which `freeze-7` meets. The commits after `87eff96` add study scripts, records and documents, and change
+one comment in the technology set-up, whose output stays the same byte for byte, so `make signoff` at the last commit
+redoes that step and the sign-off on `freeze-7`'s build and no stage. The right-hand column gives `freeze-7`'s
 figures. Release 1.0 (commit `f08085f`, runs `freeze-4` and `signoff-5`) is the signed-off release and stays
 reproducible: `git checkout f08085f` and `make signoff` on a clean clone rebuild it, as `freeze-4` did.
 

@@ -35,7 +35,7 @@ printed is the signed one, where the check prints the median of the absolute err
 
 A first version of the study chose its 500 endpoints afresh, on its own port budgets, and counted 58 over for ``kit``
 where the check counted 39; a review of the scripts found it, and the figures below are from the corrected
-``scripts/rc_estimate.tcl`` and ``scripts/rc_study.py`` (commit given in ``runs/runs.rst``), at 1 thread a variant.
+``scripts/rc_estimate.tcl`` and ``scripts/rc_study.py`` of commit ``fb16191``, at 1 thread a variant.
 
 Result
 ------

@@ -16,9 +16,9 @@ M5 0.1959, M6 0.1825 and M7 0.1691 fF/um.
     rules_clock      signed median +0.32%  lowest -4.10% (dec_slot[239])  highest +4.81% (dec_slot_valid[2])  over 5%: 0
     signal_fit_clock signed median +0.41%  lowest -4.03% (dec_slot[239])  highest +6.35% (dec_slot_valid[2])  over 5%: 1
 
-The ``rules`` line is the build's own check (``runs/freeze-7.rst``): 7.89% worst and 5 over. These figures are from the
-corrected study scripts of ``rc-study-1``, at 1 thread a variant; the first version, which chose its endpoints afresh,
-had counted 3 over for ``rules``.
+The ``rules`` line is the build's own check (``runs/freeze-7.rst``): 7.89% worst and 5 over. These figures are from
+the corrected study scripts of ``rc-study-1`` (commit ``fb16191``), at 1 thread a variant; the first version, which
+chose its endpoints afresh, had counted 3 over for ``rules``.
 
 - ``rules`` is again far better than the kit's resistance (5 against 74 over) and again misses on the same paths: the
   outputs ``dec_slot_valid[2]``, ``fetch_ready`` and ``dec_slot[310]`` to ``dec_slot[313]`` on the east edge.

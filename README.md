@@ -72,7 +72,7 @@ reproducible: `git checkout f08085f` and `make signoff` on a clean clone rebuild
 | Spare cells | a set for metal-only changes | none | 20 groups, 180 cells (`doc/integration.rst`) |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, control 20 of 20 | 27 of 30, control 20 of 20 |
 | Line and branch coverage | 90% | 99.2% and 97.9% | 99.2% and 97.9% |
-| CI run time | aim 20 minutes | 1,669 s | 1,080 s (`doc/flow.rst`, "Continuous integration") |
+| CI run time | aim 20 minutes | 1,669 s | 1,266 s on a fresh clone of `a402340` (1,080 s when measured for review H7, `doc/flow.rst`, "Continuous integration"); over the aim |
 
 ## Status
 
@@ -98,7 +98,7 @@ Closed:
 - The release SDC stands alone: plain SDC for each mode and corner, held to the block's own constraints within 1 ps.
 - Spare cells with their tie nets named at placement, the scan port buffers at placement, the ECO's second round, the
   route scan for DRT-1231 and the check on `LANES`, each with its review row in `doc/design_review.rst`.
-- CI in 1,080 s at the last measure, every check kept.
+- CI with every check kept: 1,080 s when measured for review H7.
 
 Open:
 
@@ -114,6 +114,8 @@ Open:
 - The tree's skew has 1.3 ps of margin on `freeze-7`: its ends are a leaf of two registers under `u_steer`'s pick gate
   (245.0 ps) and the stage-one fill registers (303.7 ps), which the extraction moved 11 ps later than the tree stage's
   estimate.
+- CI took 1,266 s on a fresh clone of `a402340`, over its 20-minute aim (1,080 s when measured for review H7); the
+  cause is not found.
 - A build repeats exactly only on the same kind of host: `freeze-6` repeated `freeze-5` through the tree but not from
   global routing on. `freeze-7` repeated run `cts-5` through global routing on the same machine.
 - From release 1.0 and still open: the clock slew passes 55 ps (the tree's own target) at a few pins at SS (56.7 ps),

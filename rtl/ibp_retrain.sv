@@ -270,7 +270,6 @@ module ibp_retrain (
     s1_block.tagged_hit = tagged_read_hit;
     s1_block.no_update = s1_no_update;
     s1_block.provider = provider_entry;
-    s1_block.provider.mask = provider_entry.mask & from_entry(s1_entry);
     s1_block.victim_mask_count = tagged_entry.mask_count;
     s1_block.victim_carry_count = tagged_entry.carry_count;
     s1_block.tagged_index = s1_tagged_index;

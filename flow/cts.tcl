@@ -213,6 +213,40 @@ proc nearest_leaf {inst} {
   return $nearest
 }
 
+# a register that the builder left on an inner net of the register tree, beside the leaf buffers that net drives,
+# sees the clock a whole leaf stage early; it moves to the output of its nearest leaf
+set moved 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {[[$inst getMaster] isBlock] || $clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]
+      || [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set drives_leaf 0
+  foreach iterm [$net getITerms] {
+    if {[string match clkbuf_leaf_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      set drives_leaf 1
+    }
+  }
+  if {!$drives_leaf || [clock_port $clock_pin] ne $design(core_clock) || [clock_gate_above $clock_pin] ne ""} {
+    continue
+  }
+  set leaf [nearest_leaf $inst]
+  $clock_pin disconnect
+  $clock_pin connect [[$leaf findITerm Y] getNet]
+  puts "register [$inst getName] moved from inner net [$net getName] to leaf [$leaf getName]"
+  incr moved
+}
+puts "registers moved from inner tree nets to a leaf: $moved"
+
 # an entry buffer beside the clk pin drives the tree's root buffer, so that a gated branch can start ahead of the
 # root; the port's driving cell alone gave the root's input a slow edge
 set dbu [$block getDbUnitsPerMicron]

@@ -196,7 +196,9 @@ if {$setup < $eco(setup_margin) || $hold_slow < $eco(hold_margin) || $hold_fast 
   puts "port buffers inserted: $count"
   repair_design -max_utilization $place(max_utilisation)
   repair_timing -setup -setup_margin $eco(setup_margin) -max_utilization $place(max_utilisation)
-  repair_hold $eco(hold_margin) $eco(setup_margin)
+  # the second round repairs hold to 1 ps over the margin, since its few new cells' own routes take back about that
+  # much from what repair saw on estimated wires
+  repair_hold [expr {$eco(hold_margin) + ($round == 1 ? 0 : 1)}] $eco(setup_margin)
 
   # cells that kept their master are locked while the new and resized ones are legalised, so that little is rerouted
   set locked {}

@@ -15,24 +15,57 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# late latency of the rising edge at each register and macro clock pin, split by clock and by kind of sink
-sta::worst_slack_cmd max
-set latency [dict create]
+# the register clock pins, and both clock pins of every macro by name, since all_registers gives only rclk
+set sinks {}
 foreach pin [sta::all_registers -clock_pins] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  set kind [expr {[[$inst getMaster] isBlock] ? "macros" : "registers"}]
-  set vertex [lindex [$pin vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$path eq "NULL"} {
-    continue
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend sinks $pin registers
   }
-  if {![regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock prop} [$path tag] -> clock]} {
-    continue
+}
+set unread 0
+set macro_count 0
+foreach inst [macros] {
+  incr macro_count
+  foreach name {rclk wclk} {
+    set pin [sta::find_pin [$inst getName]/$name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      puts "macro clock pin [$inst getName]/$name not found"
+      incr unread
+      continue
+    }
+    lappend sinks $pin macros
   }
-  dict lappend latency $clock,$kind [sta::time_sta_ui [$path arrival]]
+}
+if {!$macro_count} {
+  puts "no macros found"
+  incr unread
 }
 
-set unread 0
+# late latency of the rising edge at each sink, split by clock and by kind of sink
+sta::worst_slack_cmd max
+set latency [dict create]
+set macro_pins [dict create]
+foreach {pin kind} $sinks {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  set clock ""
+  if {$path ne "NULL"} {
+    regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock prop} [$path tag] -> clock
+  }
+  if {$clock eq ""} {
+    if {$kind eq "macros"} {
+      puts "macro clock pin [get_full_name $pin] has no propagated clock"
+      incr unread
+    }
+    continue
+  }
+  set arrival [sta::time_sta_ui [$path arrival]]
+  dict lappend latency $clock,$kind $arrival
+  if {$kind eq "macros"} {
+    dict set macro_pins [get_full_name $pin] $arrival
+  }
+}
+
 foreach clock {clk pclk} {
   if {![dict exists $latency $clock,registers]} {
     puts "no register latency found for $clock"
@@ -61,13 +94,36 @@ foreach clock {clk pclk} {
         $clock $skew $cts(max_skew) $latest $cts(max_latency)]
       incr unread
     }
+
+    # macro rule: no macro clock pin later than the registers' mean by more than the branch tolerance, since a late
+    # macro clock eats into the 50 ps hold of the data written into the macro
+    set bound [expr {$mean + $cts(branch_tolerance)}]
+    if {[dict size $macro_pins] != 2 * $macro_count} {
+      puts [format "clock %s reaches %d of %d macro clock pins" $clock [dict size $macro_pins] [expr {2 * $macro_count}]]
+      incr unread
+    }
+    set late_pins 0
+    dict for {name arrival} $macro_pins {
+      if {$arrival > $bound} {
+        puts [format "macro clock pin %s at %.1f ps, later than the registers' mean %.1f ps + %.0f ps" $name $arrival \
+          $mean $cts(branch_tolerance)]
+        incr late_pins
+      }
+    }
+    puts [format "macro rule at %s: %d macro pins, latest %.1f ps against %.1f ps (registers' mean + %.0f ps), %d late" \
+      $corner [dict size $macro_pins] [tcl::mathfunc::max {*}[dict values $macro_pins]] $bound $cts(branch_tolerance) \
+      $late_pins]
+    if {$corner eq "slow" && $late_pins} {
+      puts "macro pins late"
+      incr unread
+    }
   }
 }
 
 # clock slew at the sinks against the tree's own target
 set worst_slew 0.0
 set worst_pin ""
-foreach pin [sta::all_registers -clock_pins] {
+foreach {pin kind} $sinks {
   set slew [get_property $pin slew_max_rise]
   if {$slew > $worst_slew} {
     set worst_slew $slew

@@ -106,6 +106,14 @@ command = "ODB=$build/final.odb TECH_DIR=$build/tech openroad -no_init -no_splas
 says = "FAIL SLVT"
 needs = ["$build/final.odb"]
 
+# the clock report catches macro clock pins that arrive later than the macro rule allows
+[[fault]]
+name = "macro_clock_late"
+build = "FAULT_IN=$build/5_3_eco.odb FAULT_OUT=$build/5_3_eco.odb openroad -no_init -no_splash -exit tests/faults/macro_clock_late.tcl"
+command = "CORNER=slow ODB=$build/5_3_eco.odb SPEF=$build/5_3_eco.spef BUILD=$build TECH_DIR=$build/tech openroad -no_init -no_splash -exit scripts/clock_report.tcl"
+says = "macro pins late"
+needs = ["$build/5_3_eco.odb", "$build/5_3_eco.spef"]
+
 # the completer starts a transfer in the setup phase and answers no earlier than its fourth pclk cycle, which is always in
 # the access phase, so penable carries nothing that the completer needs
 [[allow]]

@@ -92,6 +92,8 @@ A block provides four things, and the stage scripts are shared.
        ``cts(branch_distance_cost)``
      - How a trunk chooses the net it joins: inner nets within the reach in um, rounds, the mismatch in ps that moves
        it, its wire's delay in ps per um, and the cost in ps of each um of wire.
+       The clock report also holds every macro clock pin (``rclk`` and ``wclk``) at SS to no later than the
+       registers' mean plus ``cts(branch_tolerance)``.
    * - ``cts(feed_buffers)``
      - The sizes of feed buffer tried for a trunk still late on the root net, the first also for a feed line of two.
    * - ``route(max_layer)``
@@ -284,6 +286,10 @@ stage-two fill branch stayed on the root net 24 ps late and set the skew (run ``
 two BUFx4 bring it to the mean and the spread at this stage from 55.6 to 40.3 ps (run ``cts-5``). Run ``cts-4``
 records the runs that led to this structure.
 
+The builder can leave a register on an inner net of the register tree, beside the leaf buffers that the net drives,
+where the register sees the clock a whole leaf stage early. The stage moves each such register to the output of its
+nearest leaf.
+
 Make restarts a stage when the content of its inputs changes, not their dates. Each stage has a stamp file
 (``.floorplan.hash``, ``.cts.hash`` and so on) that ``scripts/stamp.sh`` rewrites only when the hash of the stage's
 script, the settings file, ``common.tcl``, the set-up, the three SDC files and the previous stage's database changes.
@@ -312,7 +318,8 @@ that way.
 The route can take hold below the margin that repair kept on estimated wires for the new cells, as it did in
 ``freeze-4`` (+2.5 ps at FF against 10 ps). When the ECO's extraction leaves setup or hold under the stage's margins,
 the stage runs a second round of the same repair on that extraction (``5_3_eco_round1.odb``), with its own route
-(``eco_route_round2_*.log``), so that the margin stays inside the block.
+(``eco_route_round2_*.log``), so that the margin stays inside the block. The second round repairs hold to 1 ps over
+the margin, because the few cells it adds take back about that much once routed.
 
 Detailed routing and the ECO run at their own thread count (``ROUTE_CORES``, 14) and the other stages at ``NUM_CORES``
 (10). The router's result depends on its thread count, so a run repeats only at the same counts. The stages through
@@ -408,6 +415,23 @@ nets' detailed route, and each of the last two with the clock nets alone scaled 
 (``scripts/rc_study.py``, ``scripts/rc_estimate.tcl``, ``scripts/spef_nets.py``). It times the slow corner alone and
 chooses its endpoints afresh, so its figures are a study beside the check and no substitute for it. The reports go to
 ``build/ibp/rc_study/``; ``runs/rc-study-1.rst`` holds the first, on ``freeze-6``.
+
+Timing through the macros
+-------------------------
+
+The kit's view of ``fakeregfile_128x64`` has one operating condition, ``tt_1.0_25.0``, with a flat 0.218 ns from
+``rclk`` to ``rdata_out`` and flat 50 ps setup and hold constraints on its inputs, and the technology set-up gives
+that one file to the slow, fast and typical corners. The constraints derate the macro's cell delays by 10% each way
+(0.240 ns late, 0.196 ns early), twice the cells' derate. The derate covers the read delay only. It leaves the setup
+and hold constraints at their typical values, and it is smaller than a real corner's change: the kit's
+``BUFx2_ASAP7_75t_L`` takes 14.05 ps at TT, 19.09 ps at SS and 10.97 ps at FF (first table entry), and a read that
+slowed the same way would come out about 56 ps after the derated 0.240 ns at SS, and about 26 ps before the derated
+0.196 ns at FF. Every setup figure at SS and hold figure at FF of a path through a macro pin is therefore an estimate.
+
+``make macro-timing`` reads the ECO's extraction at SS and at FF, each corner in a session of its own
+(``scripts/macro_timing.tcl``), and gives the worst setup at SS and the worst hold at FF of the paths out of the
+macros and into them, with the full path. The reports go to ``build/ibp/macro_timing/``. These slacks are the margin
+left for a corner view of the macro.
 
 Views and release
 -----------------

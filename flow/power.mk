@@ -55,3 +55,16 @@ rc-study:
 		|| { tail -5 $(RC_STUDY)/*.log; exit 1; }
 	$(PYTHON) scripts/rc_study.py compare $(BUILD)/5_2_worst_endpoints.txt $(RC_STUDY)/kit $(RC_STUDY)/rules \
 		$(RC_STUDY)/signal_fit $(RC_STUDY)/rules_clock $(RC_STUDY)/signal_fit_clock | tee $(RC_STUDY)/rc_study.rpt
+
+# the worst setup at SS and hold at FF through a macro pin, on the ECO's extraction; the macros' view is typical only
+# and derated, so both are estimates
+MACRO_TIMING := $(BUILD)/macro_timing
+macro_timing = CORNER=$(1) ODB=$(BUILD)/5_3_eco.odb SPEF=$(BUILD)/5_3_eco.spef $(STAGE_ENV) $(OPENROAD) \
+	scripts/macro_timing.tcl > $(MACRO_TIMING)/macro_timing_$(1).rpt 2>&1 || { tail -5 $(MACRO_TIMING)/macro_timing_$(1).rpt; exit 1; }
+
+.PHONY: macro-timing
+macro-timing:
+	mkdir -p $(MACRO_TIMING)
+	$(call macro_timing,slow)
+	$(call macro_timing,fast)
+	grep -h '^macro' $(MACRO_TIMING)/macro_timing_slow.rpt $(MACRO_TIMING)/macro_timing_fast.rpt

@@ -173,24 +173,25 @@ belongs to that block. An instruction that starts in a block and continues into 
 block where it starts. When the next accepted block is a start block, the straddling instruction is dropped, since it lay past
 a taken branch. The one exception is the block fetched again after a redirect with ``dec_kill_straddle`` at 0 that removed a
 sequential block: the removed block's verified entry byte gave the straddling instruction's length before it was removed, so
-that instruction belongs to the older block, which is kept, and it is delivered. After a redirect with ``dec_kill_straddle``
-at 1, the straddling instruction is fetched again as the first instruction of the block fetched from ``redirect_addr``.
+that instruction belongs to the older block, which is kept, and it is delivered, with its bytes past byte 31 taken from the
+block fetched again. After a redirect with ``dec_kill_straddle`` at 1, the straddling instruction is fetched again as the
+first instruction of the block fetched from ``redirect_addr``.
 
 Instruction lengths follow the rules of section `Instruction length rules` of the specification. An instruction that those
 rules would make longer than 15 bytes is given length 15, and the next instruction starts 15 bytes after it.
 
-Tags are assigned to accepted blocks from a 4-bit counter that counts up by one per accepted block. After a kill the counter
-returns to the tag of the oldest block removed whole, so the block fetched from ``redirect_addr`` gets that tag. It is one
-more than ``dec_kill_tag`` when ``dec_kill_straddle`` is 1, and ``dec_kill_tag`` otherwise. A flush does not reset the
-counter.
+Tags are assigned to accepted blocks from a 4-bit counter that is 0 after the core reset and counts up by one per accepted
+block. After a kill the counter returns to the tag of the oldest block removed whole, so the block fetched from
+``redirect_addr`` gets that tag. It is one more than ``dec_kill_tag`` when ``dec_kill_straddle`` is 1, and ``dec_kill_tag``
+otherwise. A flush does not reset the counter.
 
 Decode
 ------
 
 Every instruction of the instruction stream is delivered to decode exactly once, in order, except instructions removed by a
 kill, which are delivered again after the redirect. A group holds one to four instructions of one block, in address order,
-in slots 0 upward. A block takes one group for each four of its instructions (at least one), and may take one more group
-when its last instruction straddles and its length is not yet known when the rest leaves.
+in slots 0 upward. A block takes one group for each four of its instructions, counting a remainder as a group, and may take
+one more group when its last instruction straddles and its length is not yet known when the rest leaves.
 
 A slot holds the instruction's bytes and its length:
 
@@ -221,7 +222,8 @@ its straddling instruction when the next block is accepted at the block's edge 1
 group of its own is offered no later than the cycle after edge 5 of the next block (after a kill, of the block fetched in
 place of the removed one), or the cycle after the block's previous group is offered, whichever is later. The registers
 behind ``dec_ready`` add one cycle of delay to a stall: after ``dec_ready`` falls, at most one more group is loaded into the
-two-entry output stage, and none is lost.
+two-entry output stage, and none is lost. A block that delivers nothing (its one instruction straddles and the next block
+is a start block) still takes one pick cycle, and counts as an older block's group for the figures of younger blocks.
 
 Rate. With decode always ready and every prediction used, a block takes one cycle per group, so the east port delivers four
 instructions a cycle when blocks hold four or more instruction starts.
@@ -277,10 +279,11 @@ Flush
 -----
 
 ``fetch_flush`` sampled 1 at an edge drops every block in flight, of every age. At that edge no block is accepted and no
-redirect is loaded. In the next cycle ``dec_valid``, ``dec_kill``, ``redirect_valid`` and ``fetch_ready`` are 0, and from the
-next edge on nothing of the dropped blocks remains. No redirect ever follows a flush, including one that a mismatch found in the
-same cycle. Decode is not sent ``dec_kill`` for a flush, because the flush reaches it directly. Table writes already queued
-survive a flush.
+redirect is loaded, and a kill at the same edge does not return the tag counter to the tag of the block it removes, so tags
+continue from the last block accepted. In the next cycle ``dec_valid``, ``dec_kill``, ``redirect_valid`` and ``fetch_ready``
+are 0, and from the next edge on nothing of the dropped blocks remains. No redirect ever follows a flush, including one that
+a mismatch found in the same cycle. Decode is not sent ``dec_kill`` for a flush, because the flush reaches it directly.
+Table writes already queued survive a flush.
 
 Fill pass-through
 -----------------
@@ -360,7 +363,8 @@ to a read that ``presetn`` abandoned in the two or three ``pclk`` cycles before 
      - 0
      - Instructions taken by decode, counted one cycle after they are taken.
 
-Counters are 32 bits and wrap. They count in the ``clk`` domain, and a read returns the value at one edge during the transfer.
+Counters are 32 bits and wrap. They count in the ``clk`` domain, each no later than the second ``clk`` edge after its event,
+and a read returns the value at one edge during the transfer.
 A write of CTRL takes effect in the ``clk`` domain before the transfer completes.
 
 A clear command (CLEAR) during traffic sets ``fetch_ready`` to 0 until the sweep ends, 128 cycles later. Blocks already in
@@ -384,8 +388,13 @@ Requests that meet
      - The flush wins. No redirect and no ``dec_kill`` are issued, and every block is dropped.
    * - Two mismatches in one cycle (a wrong entry of block k and a wrong start of block k)
      - The wrong entry is taken, with the outcome that the table under `Mismatch and redirect`_ gives for it.
+   * - A lookup made within three edges after an older block's acceptance (the younger block accepted at the older
+       block's edge 1, 2 or 3), of an entry that the older block will update
+     - The lookup reads the word before that update and is not made unconfident, because the update is not pending yet. The
+       younger block's own update starts from that word.
    * - A mismatch update and a full write queue
-     - One queue place is kept for mismatch updates, which are never dropped. Other updates are dropped and counted in DROP.
+     - One queue place is kept for the words of a mismatch cycle other than the allocation, which are never dropped. Other
+       words, the allocation among them, are dropped and counted in DROP when they would take that place.
    * - An APB access and the ``clk`` reset
      - An access that completes with ``pslverr`` = 1 has no effect that remains after the ``clk`` reset. An access that the ``clk`` reset overlaps completes
        with ``pslverr`` unless the reset ended before the request reached the ``clk`` side, or was asserted only after the

@@ -12,8 +12,8 @@ which the first wrong instruction starts and every younger block are removed and
 The block also carries the L2-to-instruction-cache fill bus through two register stages from its north edge to its south edge,
 and holds configuration and event counters behind APB.
 
-The port behaviour is specified in the interface description (doc/interface.rst gives the ports, the decode slot format, the
-register map and the outcome wherever requests meet). This document gives the design behind it.
+The port behaviour is specified in the interface description, which gives the ports, the decode slot format, the register
+map and the outcome wherever requests meet. This document gives the design behind it.
 
 Units
 -----
@@ -191,48 +191,64 @@ word can enter it at edge 1.
 Update policy
 -------------
 
-Every verified block that is not removed updates the entry that provided its prediction, at its stage 4, and only when the
-update changes the entry. A trained loop therefore writes nothing. Counters saturate at 0 and 3.
+Every block that reaches its stage 4 updates the entry that provided its prediction, also when its own mismatch removes it
+or the flush register is 1 in that cycle, unless rule 1 holds it back. An update is sent only when it changes the entry, so a
+trained loop writes nothing. Counters saturate at 0 and 3.
 
-1. A block whose lookup met a pending write to either of its rows, or overlapped a sweep, sends no update at all, because its
-   read word may be stale. With CTRL.TRAIN at 0 no update is sent either, except the counter lowering of a mismatch.
-2. Mask. The provider's mask and straddle flag are compared with the verified ones, the mask at and after the entry byte.
-   When they agree the mask counter rises. When they disagree it falls, and at 0 the mask is replaced by the verified one
-   (zero below the entry byte) with the block's tag, and a wrong straddle flag with carry 0 or 15 and a carry counter of 0.
-3. Carry, at the block's own stage 4. A block that does not straddle has carry 0, which raises or lowers the carry counter, or
-   replaces the carry at counter 0. A block that straddles while its stored carry is 0 has its carry counter lowered at once,
-   or at counter 0 its carry set to 15. Otherwise the carry stays open until the next block.
-4. Carry, at the next block's stage 4, when that block is sequential: its verified entry byte is the carry, and the same rule
-   applies with only the carry field and its counter enabled in the write mask. A start block closes the open carry with no
+1. A block whose lookup met a pending write to either of its rows, or overlapped a sweep, sends neither its own word nor an
+   allocation, and leaves its carry closed, because its read word may be stale. With CTRL.TRAIN at 0 no update is sent
+   either, except the counter lowering of a mismatch.
+2. Mask. The provider's stored mask and straddle flag are compared with the verified ones, the mask at and after the
+   verified entry byte. When they agree the mask counter rises. When they disagree it falls, or, when it is already 0, the
+   mask is replaced by the verified one (zero below the verified entry byte) with the block's tag, and a wrong straddle flag
+   with carry 0 or 15 and a carry counter of 0.
+3. Carry, at the block's own stage 4. A block that does not straddle has carry 0, which raises or lowers the carry counter
+   or, with the counter already 0, replaces the carry. A block that straddles while its stored carry is 0 and its carry
+   counter above 0 closes its carry, with the counter lowered at once, or set to 0 by the straddle-flag fix of rule 2. At
+   counter 0 the carry is set to 15, and it stays open until the next block, as every other carry of a block that straddles
+   does.
+4. Carry, at the next block's stage 4, when that block is sequential: its verified entry byte is the carry. When it equals
+   the stored carry the carry counter rises, otherwise the counter falls or, with the counter already 0, the carry is
+   replaced. The word is computed from the word that the previous block read, and only the previous block's own lookup
+   holds it back under rule 1, not the lookup of the block that sends it. A start block closes the open carry with no
    update.
-5. Allocation. When the base table provided and the mask disagreed, the tagged entry at the block's tagged index is written
-   with the block's tag, the verified mask, carry 0 (15 when the block straddles) and both counters 0. When that victim's mask
-   counter is 3, only its counters are written, the mask counter at 2 and the carry counter at 2 if it was 3, as in the branch
-   sequence predictor of "Caching and Predicting Branch Sequences for Improved Fetch Effectiveness", section 3. The mask
-   counter alone protects the victim because a block that is always followed by a taken branch never trains its carry.
-6. A mismatch always lowers both counters of the entry that made the wrong prediction by one (the checked block's providing
-   entry, or the previous block's for a wrong entry byte), in addition to any allocation, so that entry predicts neither its
-   mask nor its carry until it is trained again. A block fetched again that reads the entry therefore waits for the
-   verifier. After a wrong entry byte whose previous block does not straddle, the block fetched again is the checked block,
-   entered as a start block, so its entry byte is not predicted. The lowering takes the place of that update's own change to
-   the counter, and is not added to it. This holds with CTRL.TRAIN at 0 too. Its words are priority words. A lookup that met
-   a pending write is never confident, so it never mismatches.
+5. Allocation. When the base table provided and the mask or straddle flag disagreed, the tagged entry at the block's tagged
+   index is written with the block's tag, the verified mask, carry 0 (15 when the block straddles) and both counters 0.
+   When that victim's mask counter is 3, only its counters are written, the mask counter at 2 and the carry counter at 2 if
+   it was 3, as in the branch sequence predictor of "Caching and Predicting Branch Sequences for Improved Fetch
+   Effectiveness", section 3. The mask counter alone protects the victim because a block that is always followed by a
+   taken branch never trains its carry.
+6. A mismatch always lowers both counters of the entry that made the wrong prediction by one, in addition to any
+   allocation, so that entry predicts neither its mask nor its carry until it is trained again. The lowering takes the
+   place of the word's own change to the counter, and is not added to it. This holds with CTRL.TRAIN at 0 too. A wrong
+   start or straddle lowers the checked block's providing entry, in the block's own word. A wrong entry byte alone lowers
+   only the previous block's entry, in the carry word of rule 4, which is then sent even when the previous block closed
+   its carry. That word lowers the mask counter from its value after the previous block's own update, and the carry
+   counter from the word that the previous block read. A block fetched again that reads a lowered entry therefore waits
+   for the verifier. After a wrong entry byte whose previous block does not straddle, the block fetched again is the
+   checked block, entered as a start block, so its entry byte is not predicted, and it may use its own prediction. Every
+   word of a mismatch cycle except the allocation is a priority word. A lookup that met a pending write is never
+   confident, so it never mismatches.
 
-The words of one cycle (the previous block's carry, the block's own word, the allocation) enter the retrain request register
-at edge 5 and then the four-place write queue, in that order. The queue writes the oldest word and, when it targets the other
-table, the next one, at each edge. Words are never reordered, so a priority word is never overtaken by an older word to the
-same entry. A priority word needs one free place and any other word two, so other words never take the last place and are
+The words of one cycle (the previous block's carry word, the block's own word, the allocation) enter the retrain request
+register at edge 5 and then the four-place write queue, in that order. Each word enables in the write mask only the fields
+that its rule sets (the mask with its tag, the carry, either counter), and an allocation enables the whole word unless it
+protects its victim. The queue writes the oldest word and, when it targets the other table, the next one, at each edge.
+Words are never reordered, so a priority word is never overtaken by an older word to the same entry. Free places are
+counted after the oldest word's write at that edge, and a second word written at the same edge frees its place from the
+next edge. A priority word needs one free place and any other word two, so other words never take the last place and are
 dropped and counted in DROP instead. A priority word always finds a place: a mismatch removes every younger block, so
-priority cycles are at least seven cycles apart, other words leave at most three places taken, and the queue writes at least
-one word at the edge where priority words arrive.
+priority cycles are at least seven cycles apart, other words leave at most three places taken, and the queue writes at
+least one word at the edge where priority words arrive.
 
 Sweep
 -----
 
 After the ``clk`` reset and on a clear command, the retrain logic writes a zero word with a full mask to row *r* of all twelve
 banks in cycle *r*, for 128 cycles. ``fetch_ready`` is low while it runs, lookups during it are unconfident, the request
-register and the queue are discarded at its start, and updates made during it are dropped without being counted. A zero word
-has both counters at 0, so nothing is predicted from a swept entry.
+register and the queue are discarded at its start, and updates made during it are dropped without being counted. The
+queue's write at the edge where a clear command starts the sweep is still made and counted in UPDATE. A zero word has both
+counters at 0, so nothing is predicted from a swept entry.
 
 Block buffer and credits
 ------------------------
@@ -275,14 +291,15 @@ Kill, redirect and flush
 ------------------------
 
 The compare in stage 4 gives ``mismatch_prev`` (the entry byte, that is the previous block's carry, was wrong) and
-``mismatch_self`` (the mask at and after the entry byte, or the used straddle flag, was wrong). ``mismatch_prev`` is checked
-for every sequential block whose entry byte came from the previous block's used carry, whether or not its own mask was used,
-and ``mismatch_self`` only for a block whose mask was used. The kill is their OR, gated by the flush register, and
-``kill_tag`` is the tag of the block in stage 4. The kill reaches every valid bit of every unit in the same cycle and clears
-them at edge 5: the port registers, every prediction and verification stage, the buffer entries from ``kill_tag`` on, and
-the groups of those blocks in the pick, the pick register and both output entries. At the same edge the redirect register
-takes the block's entry address, ``dec_kill`` and ``dec_kill_tag`` are loaded, and the tag counter returns to ``kill_tag``.
-``fetch_ready`` is low in the redirect cycle, and the next block accepted is a start block whatever ``fetch_start`` says.
+``mismatch_self`` (the stored mask at and after the verified entry byte, or the used straddle flag, was wrong).
+``mismatch_prev`` is checked for every sequential block whose entry byte came from the previous block's used carry, whether
+or not its own mask was used, and ``mismatch_self`` only for a block whose mask was used. The kill is their OR, gated by the
+flush register, and ``kill_tag`` is the tag of the block in stage 4. The kill reaches every valid bit of every unit in the
+same cycle and clears them at edge 5: the port registers, every prediction and verification stage, the buffer entries from
+``kill_tag`` on, and the groups of those blocks in the pick, the pick register and both output entries. At the same edge
+the redirect register takes the block's entry address, ``dec_kill`` and ``dec_kill_tag`` are loaded, and the tag counter
+returns to ``kill_tag``. ``fetch_ready`` is low in the redirect cycle, and the next block accepted is a start block whatever
+``fetch_start`` says.
 
 A wrong entry byte is not charged to the whole previous block, whose older instructions decode may have taken any number of
 cycles before this block came. When the previous block's verified straddle flag is 1, ``kill_straddle`` is set with the
@@ -299,9 +316,10 @@ block fetched again under that tag is entered in the buffer as a sequential bloc
 is then delivered with the carry that the removed block's verification gave. The flag is cleared when that block is entered,
 and by a flush or a reset, so the first block after either is entered as a start block.
 
-``fetch_flush`` goes into a register at the west pins. At the edge where it is sampled, the redirect register is not loaded and
-no block is accepted. In the next cycle the flush register is 1. It gates ``dec_valid``, ``dec_slot_valid`` and ``dec_kill``
-at the east pins and the redirect load, and clears every valid of every unit at the following edge. The write queue is kept.
+``fetch_flush`` goes into a register at the west pins. At the edge where it is sampled, the redirect register is not loaded,
+the tag counter does not return to ``kill_tag`` after a kill at that edge, and no block is accepted. In the next cycle the
+flush register is 1. It gates ``dec_valid``, ``dec_slot_valid`` and ``dec_kill`` at the east pins and the redirect load,
+and clears every valid of every unit at the following edge. The write queue is kept.
 
 Instruction length rules
 ------------------------
@@ -1220,12 +1238,11 @@ Clock tree
 
 The ``clk`` tree is an H-tree for the ungated registers with a tree of its own below each payload clock gate, each gate
 placed at the centre of its registers. The macros' clock gates stay out of the tree while it is built. Each is then placed
-beside its macro clock pin and hung on the register tree through a buffer of its own, one tree level higher at a time until
-the macro pin arrives no later than the registers' mean latency plus 10 ps. The read path from a macro into steering is
-the block's longest, so the macros are never clocked later than the registers around them, and the macros' inputs, which
-need about 50 ps of hold, are not given a late clock to fix. The tree is routed on M5 to M7 and estimated with M5's RC.
-Its wires keep the default width and spacing, with no non-default rule, so that the extracted wires have the
-neighbours that the set-up's layer capacitance counts and the global-route estimate of clock arrival holds.
+beside its macro clock pin, the two gates of each macro are hung on a buffer of their own, and those buffers on one trunk
+placed at the centre of the gates. The trunk joins the register tree as one branch, on the net from which the macro clock
+pins arrive nearest the registers' mean, so that they meet the macro rule in the table below. The tree is routed on M5 to M7
+and estimated with M5's RC. Its wires keep the default width and spacing, with no non-default rule, so that the extracted wires
+have the neighbours that the set-up's layer capacitance counts and the global-route estimate of clock arrival holds.
 
 .. list-table::
    :header-rows: 1
@@ -1238,19 +1255,22 @@ neighbours that the set-up's layer capacitance counts and the global-route estim
      - 55 ps
      - The kit's clock limit is 60 ps at TT, which is about 67 ps at SS, and routing adds about a tenth.
    * - Skew between the registers of ``clk``
-     - 100 ps
+     - 60 ps
      - Port budgets count from the mean arrival, and sign-off holds every port register within 62.5 ps of it. Skew also
        sets the hold buffers.
    * - Latency at registers and macro pins
      - 420 ps
      - The 5% early and late derates cost a tenth of the tree's uncommon part on every path.
-   * - Macro pins
-     - within the registers' range, no later than their mean plus 10 ps
-     - As above.
+   * - Macro clock pins (``rclk`` and ``wclk`` of each of the 12 macros, 24 pins)
+     - A propagated clock, no later than the mean arrival at the ``clk`` registers plus 10 ps
+     - A late macro clock eats into the hold of the data written into the macro, whose view has a flat 50 ps input hold, and
+       delays the read data into the registers. A macro pin may arrive earlier, because an early clock costs only setup on
+       the writes into the macro, which have large slack.
 
 ``scripts/clock_report.tcl`` gives each clock's latency range, mean and skew, the macro pins apart, and the worst clock
-slew, and it is run after the tree and on the extracted route. The SDC holds the clock pins to 65 ps and data pins to
-280 ps at every corner, 40 ps inside the kit's 320 ps, so that each repair step works to them.
+slew, and it is run after the tree and on the extracted route. It fails when the slow corner misses the skew, latency or
+macro target. The SDC holds the clock pins to 65 ps and data pins to 280 ps at every corner, 40 ps inside the kit's 320 ps,
+so that each repair step works to them.
 
 Scan
 ----

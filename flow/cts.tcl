@@ -213,8 +213,8 @@ proc nearest_leaf {inst} {
   return $nearest
 }
 
-# a register that the builder left on an inner net of the register tree, beside the leaf buffers that net drives,
-# sees the clock a whole leaf stage early; it moves to the output of its nearest leaf
+# a register that the builder left on an inner net, beside the leaf buffers that net drives, sees the clock a whole
+# leaf stage early; it moves to the output of the nearest of those leaves, behind the same gate
 set moved 0
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
@@ -230,19 +230,29 @@ foreach inst [$block getInsts] {
       || [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
     continue
   }
-  set drives_leaf 0
+  set siblings {}
   foreach iterm [$net getITerms] {
     if {[string match clkbuf_leaf_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-      set drives_leaf 1
+      lappend siblings [$iterm getInst]
     }
   }
-  if {!$drives_leaf || [clock_port $clock_pin] ne $design(core_clock) || [clock_gate_above $clock_pin] ne ""} {
+  if {![llength $siblings]} {
     continue
   }
-  set leaf [nearest_leaf $inst]
+  lassign [$inst getLocation] x y
+  set nearest ""
+  set best 1e18
+  foreach leaf $siblings {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
   $clock_pin disconnect
-  $clock_pin connect [[$leaf findITerm Y] getNet]
-  puts "register [$inst getName] moved from inner net [$net getName] to leaf [$leaf getName]"
+  $clock_pin connect [[$nearest findITerm Y] getNet]
+  puts "register [$inst getName] moved from inner net [$net getName] to leaf [$nearest getName]"
   incr moved
 }
 puts "registers moved from inner tree nets to a leaf: $moved"

@@ -55,7 +55,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=cold +seed=1",
-      "+test=mismatch,late_carry,carry_only +seed=1",
+      "+test=mismatch,late_carry,carry_only,wrong_entry,wrong_entry_straddle +seed=1",
       "+test=straddle,wait_straddle,loop_straddle +seed=1",
       "+test=branch +seed=1",
       "+test=backpressure,kill_straddle +seed=1",

@@ -182,8 +182,11 @@ RC correlation
 --------------
 
 The check misses with 5 endpoints over 5% (``freeze-6``: 39), worst 7.89% at ``dec_slot_valid[2]``. The extraction
-rules' resistance removed the misses on the long M2 to M4 nets, and what is left is on the east edge's outputs
-(``dec_slot_valid[2]``, ``fetch_ready``, ``dec_slot[310]`` to ``dec_slot[313]``). ``runs/rc-study-2.rst`` splits the
+rules' resistance removed the misses on the long M2 to M4 nets. This record first named six endpoints for the five
+misses, ``dec_slot_valid[2]``, ``fetch_ready`` and ``dec_slot[310]`` to ``dec_slot[313]``, and placed them all on the
+east edge. ``fetch_ready`` leaves on the west edge, and ``dec_slot_valid[2]``, on the east edge, is launched from the
+core reset synchroniser, which also gates ``fetch_ready``. The report lines that would settle which five were over were
+not kept, so the list is not corrected here. ``runs/rc-study-2.rst`` splits the
 worst: 25.7 ps of clock at the launching register, where the clock nets extract at 0.83 of their global-route
 estimate, and 22.7 ps on the last two stages, where a wire of about 100 um to the output buffer near the east edge
 extracts at about 0.1 fF/um against the per-layer table's 0.15 to 0.17. It stays open in ``tb/pending``.

@@ -146,10 +146,10 @@ foreach node $nodes {
 # register and macro latency, late rising edge, as scripts/clock_report.tcl measures it
 sta::worst_slack_cmd max
 set latency [dict create]
-set sinks {}
+set clock_sinks {}
 foreach pin [sta::all_registers -clock_pins] {
   if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-    lappend sinks $pin registers
+    lappend clock_sinks $pin registers
   }
 }
 # both clock pins of every macro, by name, since all_registers gives only rclk
@@ -159,10 +159,10 @@ foreach inst [macros] {
     if {$pin eq "NULL" || $pin eq ""} {
       error "macro clock pin [$inst getName]/$name not found"
     }
-    lappend sinks $pin macros
+    lappend clock_sinks $pin macros
   }
 }
-foreach {pin kind} $sinks {
+foreach {pin kind} $clock_sinks {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock prop} [$path tag] -> clock]} {
     continue

@@ -679,3 +679,111 @@ found no fault that stops the flow or builds a wrong netlist, and these:
      - note
      - The study's lines now say ``signed median``.
      - ``rc-study-1``, ``rc-study-2``.
+
+Findings after release 1.1's second build
+-----------------------------------------
+
+Reading ``freeze-7``'s RTL, clock reports and constraints against the specification gave the findings below. The RTL
+mend and the flow changes go into one new build from synthesis, run ``freeze-8``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - A wrong entry byte lowered the checked block's own entry. Stage 1 cut the provider's stored mask at the
+       predicted entry byte, so at stage 4 every stored start below that byte looked missing: the own word lowered the
+       mask counter, a base-table provider allocated a tagged entry, and the verifier's mask compare raised
+       ``mismatch_self`` for a used mask. A block fetched again after a wrong entry byte then waited for the verifier
+       (first group after edge 6, where its own trained entry allows edge 4), and a straddle case wrote two more table
+       words than the rules give.
+     - serious
+     - Stage 1 keeps the stored mask, so the block's own update, its allocation and the verifier's compare judge it
+       at and after the verified entry byte (commit ``e2e7ec1``). Steering still takes the predicted starts from the
+       predicted entry byte.
+     - Bench tests ``wrong_entry`` and ``wrong_entry_straddle`` on the mismatch line: on the RTL before the mend, the
+       block fetched again offers its first group 6 cycles after acceptance, UPDATE grows by 3 where 2 are expected,
+       and the straddle case writes 21 words where the rules give 19; all pass after it. ``signoff-10`` on
+       ``freeze-8``.
+   * - L2
+     - The clock report read 12 of the 24 macro clock pins, because ``all_registers -clock_pins`` gives only
+       ``rclk`` on this macro, and the specification's macro row asked for pins within the registers' range, which no
+       check read and ``freeze-7`` missed (macro pins from 237.8 ps against registers from 245.0 ps at SS).
+     - minor
+     - The clock report and the clock tree record take ``rclk`` and ``wclk`` of every macro by name, the report fails
+       when one has no propagated clock, takes them into the slew, and holds them at SS to no later than the
+       registers' mean plus 10 ps, the rule the specification now states (commits ``c0a3dfd`` and ``99be3b8``).
+     - The fault ``macro_clock_late`` (eight delay cells ahead of the macros' trunk) makes the report fail with
+       ``macro pins late``. ``make clock-check`` on ``freeze-8``: 24 pins from 240.3 to 256.8 ps at SS, against the registers' mean of 271.0 ps plus 10 ps, CLOCK PASS.
+   * - L3
+     - Setup at SS and hold at FF through the macros rest on the macro's typical-only view, derated by 10%, and the
+       documents gave them as signed-off results. The kit's cells slow by a factor of 1.36 from TT to SS, and a read
+       that slowed the same way would come out about 56 ps later than the timer assumes.
+     - serious
+     - The README, release notes and integration notes mark every figure that depends on the macro's timing at SS or
+       FF as an estimate and say what the derate leaves out. ``make macro-timing`` gives the margin through a macro
+       pin (commit ``4c20aca``).
+     - ``make macro-timing`` on ``freeze-8``: setup at SS +278.9 ps out of the macros and +67.4 ps into them, hold at FF +187.5 ps out and +14.6 ps in.
+   * - L4
+     - The specification called the macro read into steering the block's longest path, and rested the macro clock rule
+       on it.
+     - minor
+     - The specification no longer says so and rests the rule on the macro's 50 ps input hold.
+     - ``freeze-8``: the worst setup path out of the macros has +278.9 ps at SS, and the block's worst path,
+       +37.8 ps (``u_retrain/s2_block[80]`` to ``u_steer/pick_end[13]``), runs from ``u_retrain`` into ``u_steer``.
+   * - L5
+     - On ``freeze-8``'s placement the tree builder left two registers, ``u_steer/g_entry[0].data[48]`` and
+       ``u_steer/g_entry[7].start``, on inner nets of their gated branches beside the leaf buffers those nets drive, a
+       whole leaf stage early: 219.5 ps against a register mean of 277.0 ps, and a skew of 82.1 ps at the tree stage.
+     - serious
+     - The tree stage moves each register on an inner net to the output of the nearest leaf on the same net, behind
+       its own gate (commits ``297bb77`` and ``f54e2d8``).
+     - ``freeze-8``: 2 registers moved, skew 53.0 ps at the tree stage and 52.9 ps at SS on the extracted route. The
+       82.1 ps is the clock report on the tree stage's database with the two registers put back
+       (``runs/freeze-8.rst``).
+   * - L6
+     - The ECO's second round repaired hold to the stage's 10 ps margin on estimated wires, and its few new cells,
+       once routed, left hold at FF just under it.
+     - minor
+     - The second round repairs hold to 1 ps over the margin (commit ``84e4da6``).
+     - ``freeze-8``: the first round left hold at FF at +9.7 ps on its extraction, and the second, 66 cells, +11.0 ps; sign-off reads +11.1 ps at FF.
+   * - L7
+     - A clear command leaves the record of the previous block's carry (``previous_valid``, ``previous_carry_open``,
+       ``last_carry_used``) as it was, and no start block is forced after the sweep. The first sequential block after
+       the sweep can predict its entry byte from the table as it was before, and write a carry word built from the old
+       word into a swept entry: a carry counter that goes from 2 to 3 leaves a confident carry 0 in a zero word.
+     - minor
+     - Open. Clearing those registers at the clear command would mend it.
+     - None: found by reading the RTL, not simulated.
+   * - L8
+     - A mismatch that finds the carry counter at 0 applies the ordinary carry rule (the counter rises to 1 or the
+       carry is replaced), also with TRAIN at 0, where rule 6 says the lowering takes the place of the update's own
+       change and TRAIN 0 sends only the lowering.
+     - note
+     - Open. The effect is limited to a carry that is not confident either way.
+     - None: found by reading the RTL.
+   * - L9
+     - After a wrong entry byte the lowering word takes the previous block's mask counter from its value after that
+       block's own update, even where the write queue dropped that own word, so the lowering can start from a value
+       that was never written.
+     - note
+     - Open.
+     - None: found by reading the RTL.
+   * - L10
+     - Up to four blocks accepted within three edges of each other compute their step from one word read before any
+       of their updates, so a short loop trains more slowly than one visit a step.
+     - note
+     - Open. The interface states the case under "Requests that meet".
+     - None.
+   * - L11
+     - The tree stage's opening comment still says that the macros' gates join the tree at the level above a register
+       leaf, where the stage builds one trunk for them. The stage's change for ``freeze-8`` (L5) left this comment
+       and J1 to J3 as they were.
+     - note
+     - Open.
+     - None.

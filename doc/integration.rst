@@ -213,7 +213,48 @@ extracted route of the ECO, from the clock pin to the registers' clock pins:
      - 3.8 ps
      -
 
+The macro clock pins of this table are the 12 ``rclk`` pins alone. On run ``freeze-8`` the same measure, with both
+clock pins of every macro, gives ``clk`` at SS 250.8 to 303.6 ps at the registers (mean 271.0 ps, skew 52.9 ps) and
+240.3 to 256.8 ps at the 24 macro clock pins, and at TT 183.7 to 233.7 ps (mean 204.9 ps, skew 50.0 ps) and 177.5 to
+193.9 ps; ``pclk`` at SS 79.3 to 84.1 ps (mean 81.5 ps). The views of that build were not written.
+
 The top level balances its own ``clk`` sinks against the mean, since the port budgets count from it.
+
+SRAM macro timing
+-----------------
+
+The twelve ``fakeregfile_128x64`` macros are timed with the kit's view, which has one operating condition,
+``tt_1.0_25.0``, and which the flow and sign-off load at SS, TT and FF alike. The block's constraints derate the
+macro's cell delays by 10% each way, so the read takes 0.240 ns late and 0.196 ns early against 0.218 ns in the view.
+The derate leaves the macro's flat 50 ps setup and hold constraints at their typical values, and it is smaller than a
+real corner's change: the kit's ``BUFx2_ASAP7_75t_L`` is 1.36 times slower at SS and 0.78 times as fast at FF as at
+TT, and a read that changed the same way would come out about 56 ps later at SS and 26 ps earlier at FF. Every slack at
+SS or FF of a path through a macro pin, and so the block's setup at SS and hold at FF, is an estimate on that view.
+
+The worst paths through a macro pin on run ``freeze-8``'s ECO extraction (``make macro-timing``) leave this margin for
+a corner view:
+
+.. list-table:: Worst slack through a macro pin (run ``freeze-8``, estimates)
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Check
+     - Slack
+     - Path
+   * - Setup at SS, out of the macros
+     - +278.9 ps
+     - ``u_tagged_table/g_bank[2].u_sram/u_macro`` ``rdata_out[45]`` to ``u_retrain/pred2_straddle_used``
+   * - Setup at SS, into the macros
+     - +67.4 ps
+     - ``u_retrain/head[0]`` to ``u_tagged_table/g_bank[4].u_sram/u_macro`` ``wmask_in[63]``
+   * - Hold at FF, out of the macros
+     - +187.5 ps
+     - ``u_tagged_table/g_bank[1].u_sram/u_macro`` ``rdata_out[51]`` to ``u_retrain/s2_block[23]``
+   * - Hold at FF, into the macros
+     - +14.6 ps
+     - ``u_retrain/queue[91]`` to ``u_base_table/g_bank[0].u_sram/u_macro`` ``wdata_in[20]``
+
+A top level that gets a corner view of the macro must time the block again with it before it relies on these figures.
 
 Resets
 ------
@@ -433,14 +474,19 @@ the mean of its cells' origins.
 Open items
 ----------
 
-Release 1.0 is the signed-off release (runs ``freeze-4`` and ``signoff-5`` at the release commit). The figures above are
-those of release 1.1's second build, ``freeze-7``, which ``signoff run`` passes (``signoff-9``) but which is not
-released, because it misses one of the project's own targets (``tb/pending``). These qualify them:
+Release 1.0 is the signed-off release (runs ``freeze-4`` and ``signoff-5`` at the release commit). The block as it
+stands is release 1.1's third build, ``freeze-8``, which ``signoff run`` passes (``signoff-10``) but which is not
+released, because it misses one of the project's own targets (``tb/pending``). Its views were not built, so the
+figures above, but for the section "SRAM macro timing", are those of the second build, ``freeze-7``, whose RTL lacks
+the mend of the checked block's own mask (design review L1). That mend changes no port and no port behaviour but the
+latency of a block fetched again after a wrong entry byte. These qualify the figures:
 
-- The global-route estimate runs late against the extraction on the east edge's outputs (RC correlation 7.89%
-  against 5%): about 25 ps of clock latency and the long wires to the output buffers. Every figure above is from the
-  extracted route, so none of them depends on the estimate.
-- The clock skew at SS on the extracted route is 58.7 ps, 1.3 ps inside the rebuilt tree's 60 ps target; the port
-  budgets count from the mean arrival, which the Liberty views and the release SDC carry.
-- Hold at FF is +10.1 ps inside the block after the ECO's own route and +8.8 ps in sign-off's analysis, and the top
-  level is not asked to repair any path.
+- Setup at SS and hold at FF are estimates on the SRAM macro's typical-only view (section "SRAM macro timing").
+  ``freeze-7`` gave +40.9 ps of setup at SS and +8.8 ps of hold at FF in sign-off's analysis (+10.1 ps inside the
+  block after the ECO's own route), and ``freeze-8`` gives +37.8 ps and +11.1 ps (+11.0 ps after the ECO's own
+  route). The top level is not asked to repair any path.
+- The global-route estimate runs late against the extraction on some outputs (RC correlation 8.13% against 5% on ``freeze-8``, on ``dec_slot`` outputs of the east edge). Every figure above is
+  from the extracted route, so none of them depends on the estimate.
+- The clock skew at SS on the extracted route is 58.7 ps on ``freeze-7`` and 52.9 ps on ``freeze-8``, against the
+  rebuilt tree's 60 ps target; the port budgets count from the mean arrival, which the Liberty views and the release SDC
+  carry.

@@ -4,8 +4,14 @@ Release notes
 Release 1.1 (not cut)
 ---------------------
 
-Release 1.1 is built twice, and the second build's sign-off run passes, but it is not cut, because that build misses
-one of the project's own targets, the RC correlation (see "Open items" below). Release 1.0 remains the release.
+Release 1.1 is built three times, and the third build's sign-off run passes, but it is not cut, because that build
+misses one of the project's own targets, the RC correlation (see "Open items" below). Release 1.0 remains the release.
+
+Setup at SS and hold at FF are estimates in both releases. The SRAM macro has a typical-only view, which serves every
+corner with its read delay derated by 10% each way, and the derate leaves its setup and hold constraints at their
+typical values and is smaller than a real corner's change (integration notes, section "SRAM macro timing"). Through a
+macro pin, the third build leaves +278.9 ps of setup at SS out of the macros and +67.4 ps into them,
+and +187.5 ps and +14.6 ps of hold at FF.
 
 .. list-table::
    :widths: 30 70
@@ -13,27 +19,30 @@ one of the project's own targets, the RC correlation (see "Open items" below). R
    * - Version
      - 1.1, a candidate
    * - Date
-     - 2026-12-21
+     - 2026-12-22
    * - RTL
-     - commit ``7acf59b`` (RTL freeze), with the elaboration check on ``LANES`` of design review H5, whose synthesis
-       gives the netlist of ``7acf59b`` byte for byte
+     - commit ``e2e7ec1``: the RTL freeze (``7acf59b``), with the elaboration check on ``LANES`` of design review H5
+       and the mend of the checked block's own mask after a wrong entry byte (design review L1)
    * - Build and sign-off
-     - one ``make signoff`` on a clean clone of ``87eff96``: every stage to GDS, then the whole ``signoff run
-       --record`` (``signoff-9``, SIGNOFF PASS) and every check of the project's own (run ``freeze-7``,
-       ``runs/freeze-7.rst``). The first build, ``freeze-6`` at ``29892a8`` with its sign-off runs ``signoff-7`` and
-       ``signoff-8``, missed the tree's skew target as well (``runs/freeze-6.rst``); ``freeze-5`` at ``76b613e``
-       reached GDS and lost its sign-off to a machine stop (``runs/freeze-5.rst``)
+     - one new build from synthesis in a clean clone of ``f54e2d8`` (run ``freeze-8``, ``runs/freeze-8.rst``), and
+       the whole ``signoff run --record`` with every check of the project's own at ``37dd0c3`` on that build
+       (``signoff-10``, SIGNOFF PASS). The second build, ``freeze-7`` at ``87eff96`` with ``signoff-9``, has the RTL
+       before the mend (``runs/freeze-7.rst``); the first, ``freeze-6`` at ``29892a8`` with ``signoff-7`` and
+       ``signoff-8``, also missed the tree's skew target (``runs/freeze-6.rst``); ``freeze-5`` at ``76b613e`` reached
+       GDS and lost its sign-off to a machine stop (``runs/freeze-5.rst``)
    * - Release commit
      - none: the release is not cut, and no ``signoff run --release`` was made
    * - Records
-     - ``runs/freeze-7.rst`` (the second build, its sign-off run and its tree and power), ``runs/freeze-6.rst`` (the
-       first build), ``runs/freeze-5.rst`` (the interrupted build), ``runs/cts-4.rst`` and ``runs/cts-5.rst`` (the
-       tree runs), ``runs/eco-3.rst`` (the ECO's second round), ``runs/rc-study-1.rst`` and ``runs/rc-study-2.rst``
-       (the layer RC of the global-route estimate), ``runs/power-1.rst`` and ``runs/power-2.rst`` (power by group,
-       unit and tree level of 1.0 and the first 1.1 build), ``runs/signoff.csv``
+     - ``runs/freeze-8.rst`` (the third build, its sign-off run, its tree, power and macro timing),
+       ``runs/freeze-7.rst`` and ``runs/freeze-6.rst`` (the earlier builds), ``runs/freeze-5.rst`` (the interrupted
+       build), ``runs/cts-4.rst`` and ``runs/cts-5.rst`` (the tree runs), ``runs/eco-3.rst`` (the ECO's second round),
+       ``runs/rc-study-1.rst`` and ``runs/rc-study-2.rst`` (the layer RC of the global-route estimate),
+       ``runs/power-1.rst`` and ``runs/power-2.rst`` (power by group, unit and tree level of 1.0 and the first 1.1
+       build), ``runs/signoff.csv``
 
-Release 1.1 recovers power in the clock network and fixes the seven findings of the review of 1.0 (design review,
-section "Review of release 1.0"). Its second build keeps every target of 1.0 but the RC correlation.
+Release 1.1 recovers power in the clock network, fixes the seven findings of the review of 1.0 (design review, section
+"Review of release 1.0") and findings L1 to L6 since (section "Findings after release 1.1's second build"). Its third
+build keeps every target of 1.0 but the RC correlation.
 
 What changed
 ~~~~~~~~~~~~
@@ -53,6 +62,13 @@ What changed
 - The release carries plain SDC for each mode and corner in place of the block's own (integration notes, section
   "Constraints").
 - The top module stops elaboration on any ``LANES`` other than 32.
+- A wrong entry byte lowers only the previous block's entry: the checked block's own mask is judged from the stored
+  word at and after its verified entry byte (design review L1; bench tests ``wrong_entry`` and
+  ``wrong_entry_straddle``).
+- The clock report reads both clock pins of every macro and holds them at SS to the macro rule of the specification,
+  section "Clock tree" (L2). The tree stage moves a register that the builder left on an inner net to a leaf of the
+  same net (L5), and the ECO's second round repairs hold to 1 ps over its margin (L6).
+- ``make macro-timing`` gives the worst setup at SS and hold at FF through a macro pin (L3).
 - CI runs each check as a target of its own and takes 1,080 s, against 1,696 s at ``17ecce5`` measured the same way
   (flow description, section "Continuous integration"; 1,669 s at release 1.0's last landing).
 
@@ -64,66 +80,67 @@ Power and clock tree
 
    * - Figure
      - Release 1.0 (``freeze-4``, ``signoff-5``)
-     - Release 1.1's first build (``freeze-6``, ``signoff-8``)
      - Release 1.1's second build (``freeze-7``, ``signoff-9``)
+     - Release 1.1's third build (``freeze-8``, ``signoff-10``)
    * - Standard-cell power (goal at most 16.0 mW)
      - 17.85 mW
-     - 14.90 mW
      - 14.92 mW
+     - 14.90 mW
    * - ``clock_power_mw`` (goal at most 3.0 mW)
      - 5.15 mW
-     - 2.18 mW
      - 2.19 mW
+     - 2.18 mW
    * - ``sequential_power_mw``, ``combinational_power_mw``
      - 5.61 mW, 7.09 mW
-     - 5.68 mW, 7.03 mW
      - 5.69 mW, 7.05 mW
+     - 5.69 mW, 7.03 mW
    * - ``macro_power_mw``, ``power_mw``
      - 22.66 mW, 40.51 mW
-     - 22.66 mW, 37.55 mW
      - 22.66 mW, 37.58 mW
+     - 22.66 mW, 37.56 mW
    * - ``clk`` tree buffers
      - 874 BUFx16f, 12 BUFx4, 162 dummy loads, 3 delay buffers at the root
-     - 358 BUFx4, 95 BUFx8, 100 BUFx12, 13 BUFx16f
      - 360 BUFx4, 95 BUFx8, 100 BUFx12, 13 BUFx16f
+     - 362 BUFx4, 96 BUFx8, 100 BUFx12, 13 BUFx16f
    * - Cells from the port to a register
      - 9
-     - 6 to 7
      - 6 to 8 (8 on the feed line)
+     - 6 to 8
    * - Register latency at SS, skew (target 60 ps in 1.1)
      - 292.1 to 390.7 ps, 98.6 ps
-     - 245.4 to 306.5 ps, 61.1 ps
      - 245.0 to 303.7 ps, 58.7 ps
+     - 250.8 to 303.6 ps, 52.9 ps
    * - Hold cells
      - 2,210
-     - 1,653
      - 1,717
-   * - Setup at SS, hold at FF
+     - 1,818
+   * - Setup at SS, hold at FF (estimates, see above)
      - +29.5 ps, +4.1 ps
-     - +44.0 ps, +10.0 ps
      - +40.9 ps, +8.8 ps (+10.1 ps on the ECO's own extraction)
+     - +37.8 ps, +11.1 ps (+11.0 ps on the ECO's own extraction)
 
-The figures of the 1.1 builds are those of ``runs/power-2.rst``, ``runs/freeze-6.rst`` and ``runs/freeze-7.rst``.
+The figures of the 1.1 builds are those of ``runs/freeze-7.rst`` and ``runs/freeze-8.rst``.
 
 Open items
 ~~~~~~~~~~
 
 ``tb/pending``, the one list of open items that ``signoff run`` reads, lists the one miss of the project's own
-targets, in place of its locked wildcard row:
+targets:
 
-- RC correlation: worst 7.89% (5 of the 500 endpoints over 5%) on ``freeze-7``, 7.52% (39 over) on ``freeze-6``,
-  against 4.62% in 1.0. The misses are the east edge's outputs, whose estimate carries the clock's excess of about
-  25 ps and long upright wires to the output buffers that extract at about two thirds of the per-layer table. No
-  layer RC tried holds on both builds' routes (``runs/rc-study-1.rst``, ``runs/rc-study-2.rst``); the next step is in
-  those output paths, and needs a new build.
+- RC correlation: worst 8.13% (72 of the 500 endpoints over 5%) on ``freeze-8``, 7.89% (5 over) on ``freeze-7``, against 4.62% in 1.0. Every miss on ``freeze-8`` is a ``dec_slot`` output on the east edge whose estimate is short of the extracted arrival, launched from ``u_steer/dec_slot_valid[1]`` (30) or ``u_steer/dec_slot_valid[3]`` (42); ``tb/pending`` lists them. The cause is not traced.
 
 Also open, without a pending row:
 
-- The tree's skew on ``freeze-7`` is 58.7 ps against 60 ps, a margin of 1.3 ps; its late end is the stage-one fill
-  registers, which the extraction moved 11 ps later than the tree stage's estimate.
+- Setup at SS and hold at FF rest on the macro's typical-only view (design review L3); the margins through a macro
+  pin are given at the top of this section.
+- The hand-off views and the release folder were not rebuilt for ``freeze-8``; the integration notes' view, pin,
+  spare-cell and scan figures are ``freeze-7``'s.
+- Findings L7 to L11 of the design review: the carry record survives a clear command, a mismatch at carry counter 0
+  follows the ordinary carry rule, the wrong-entry-byte lowering can start from a word the queue dropped, blocks close
+  together train from one stale word, and the tree stage's comments (with J1 to J3).
 - A build repeats exactly only on the same kind of host: ``freeze-6`` repeated ``freeze-5`` through the tree, and not
   from global routing on.
-- Clock slew at SS reaches 56.7 ps at a few pins, over the tree's own 55 ps target and inside the 60 ps limit at TT.
+- Clock slew at SS reaches 58.5 ps at a few pins, over the tree's own 55 ps target and inside the 60 ps limit at TT.
 - The DRT-1231 router defect is worked round by the ECO's route scan, not mended.
 - The locked limits give ``fetch_ready``, ``dec_ready``, the scan ports and the shift mode's ports no budget; the
   configuration adds them from the plan.
@@ -189,10 +206,10 @@ byte for byte, the GDS apart from its date records, and the 15 recorded figures 
      - SIGNOFF PASS, both modes, every corner
      - ``signoff-5``
    * - Setup at SS
-     - +29.5 ps
+     - +29.5 ps, an estimate on the macro's typical-only view
      - ``signoff-5``
    * - Hold at SS, TT, FF
-     - +13.4 ps, +9.8 ps, +4.1 ps
+     - +13.4 ps, +9.8 ps, +4.1 ps, estimates at SS and FF on the macro's typical-only view
      - ``signoff-5``
    * - Static drop, ``VDD`` and ``VSS``
      - 0.985%, 0.981%

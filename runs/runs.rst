@@ -358,3 +358,15 @@ last column.
      - not routed again
      - 12,348
      - ``rc-study-2.rst``
+   * - freeze-8
+     - e2e7ec1
+     - a new build from synthesis with the mask mend, the tree stage's register move and the ECO's second-round hold
+       margin (release 1.1's third build): GDS; ``signoff-10`` passed; skew 52.9 ps at SS, 24 macro pins
+       inside the macro rule; RC correlation missed (8.13%, 72 over)
+     - +37.8 (sign-off)
+     - 0
+     - +12.9 SS, +11.1 FF (sign-off)
+     - 0
+     - 0
+     - 12,328
+     - ``freeze-8.rst``

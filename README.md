@@ -7,19 +7,19 @@ that it contradicts redirects fetch. The block also carries the L2 fill bus thro
 specified in `doc/spec.rst`, its ports in `doc/interface.rst`, its use in `doc/integration.rst` and its reviews in
 `doc/design_review.rst`.
 
-![Routed design, run freeze-7](runs/freeze-7-final.png)
+![Routed design, run freeze-8](runs/freeze-8-final.png)
 
-The picture, drawn by `scripts/layout_picture.tcl` from the final database of run `freeze-7` (release 1.1's second
-build), shows the
-macro block at the centre, the verifier to the west, steering to the east and the two fill stages along the north and
-south edges.
+The picture, drawn by `scripts/layout_picture.tcl` from the final database of run `freeze-8` (release 1.1's third
+build), shows the macro block at the centre, the verifier to the west, steering to the east and the two fill stages
+along the north and south edges.
 
 ## RTL freeze
 
-The RTL is frozen at commit `7acf59b`. Later RTL changes need a reason from a report, a review or a failing test. The
-outline below is fixed from the synthesis of run `freeze-1` and stays fixed (`floorplan(core_size)` in the settings).
-Synthesis has since kept one register per array word, and the same RTL now gives 65,135 cells (8,505 flip-flops) and
-11,106 um2 (run `freeze-2`).
+The RTL is frozen at commit `7acf59b`. Later RTL changes need a reason from a report, a review or a failing test, and
+there is one: commit `e2e7ec1` judges a checked block's own mask from the stored word at and after its verified entry
+byte (design review, finding L1). The outline below is fixed from the synthesis of run `freeze-1` and stays fixed
+(`floorplan(core_size)` in the settings). Synthesis has since kept one register per array word, and the RTL of
+`e2e7ec1` gives 64,996 standard cells (8,505 flip-flops), 12 macros and 11,075 um2 (run `freeze-8`).
 
 | Figure | At RTL freeze |
 |---|---|
@@ -32,93 +32,105 @@ Synthesis has since kept one register per array word, and the same RTL now gives
 
 ## Targets and results
 
-Release 1.1 is not cut yet. Its second build, run `freeze-7`, is one `make signoff` on a clean clone of commit
-`87eff96` (recorded in `runs/freeze-7.rst`), and its sign-off run inside that make, `signoff-9`, gives SIGNOFF PASS
-with the lock (limits and bench) compared. It meets both power goals of release 1.1 (standard-cell power at most
-16.0 mW and clock-network power at most 3.0 mW at the bench workload) and every target of release 1.0 and every
-check of the project's own but one: the RC correlation of the global-route estimate (worst 7.89% against 5%), which
-stands in `tb/pending`, the one list of open items. The first build, `freeze-6` at `29892a8`, also missed the tree's
-skew target, which `freeze-7` meets. The commits after `87eff96` add study scripts, records and documents, and change
-one comment in the technology set-up, whose output stays the same byte for byte, so `make signoff` at the last commit
-redoes that step and the sign-off on `freeze-7`'s build and no stage. The right-hand column gives `freeze-7`'s
-figures. Release 1.0 (commit `f08085f`, runs `freeze-4` and `signoff-5`) is the signed-off release and stays
-reproducible: `git checkout f08085f` and `make signoff` on a clean clone rebuild it, as `freeze-4` did.
+Release 1.1 is not cut. Its third build, run `freeze-8`, is the block as it stands: a new build from synthesis of the
+RTL of `e2e7ec1` with the flow of `f54e2d8`, made in a clean clone (recorded in `runs/freeze-8.rst`), and its sign-off
+run `signoff-10`, at commit `37dd0c3` on that build, gives SIGNOFF PASS with the lock compared. It meets both
+power goals of release 1.1 (standard-cell power at most 16.0 mW and clock-network power at most 3.0 mW at the bench
+workload) and every target of release 1.0 and every check of the project's own but one: the RC correlation of the
+global-route estimate (worst 8.13% against 5%), which stands in `tb/pending`, the one list of open items. The
+commits after `f54e2d8` change tests, checks, records and documents, and no stage of the flow, so `make signoff` at the
+last commit redoes the sign-off on `freeze-8`'s build and no stage. The right-hand column gives `freeze-8`'s figures.
+Release 1.0 (commit `f08085f`, runs `freeze-4` and `signoff-5`) is the signed-off release and stays reproducible:
+`git checkout f08085f` and `make signoff` on a clean clone rebuild it, as `freeze-4` did.
 
-| Target | Limit | Release 1.0 (`f08085f`, `freeze-4`, `signoff-5`) | Release 1.1 build (`87eff96`, `freeze-7`, `signoff-9`) |
+The SRAM macro's view is typical only (0.7 V, 25 C), and the same view serves the slow and fast corners with its read
+delay derated by 10% each way. The derate leaves the macro's 50 ps setup and hold constraints at their typical values
+and is smaller than a real corner's change: the kit's cells slow by a factor of 1.36 from TT to SS, and a read that
+slowed the same way would come out about 56 ps later than the timer assumes, and about 26 ps earlier at FF. Every
+figure marked *estimate* below, and release 1.0's figure in the same row, depends on the macro's timing at SS or FF
+and rests on that view. Through a macro pin,
+the worst setup at SS is +278.9 ps on the read out of the macros and +67.4 ps into them, and the worst
+hold at FF is +187.5 ps out and +14.6 ps in (`make macro-timing` on `freeze-8`'s ECO extraction), the
+margin left for a corner view of the macro.
+
+| Target | Limit | Release 1.0 (`f08085f`, `freeze-4`, `signoff-5`) | Release 1.1 build (`freeze-8`, `signoff-10`) |
 |---|---|---|---|
 | Sustained rate, trained stream, decode ready | `rate_pct` 100 | 100 | 100 |
-| First slots after acceptance, redirect | 6 cycles (4 with a used prediction), 8 cycles | asserted on every block, 5 | the same bench, unchanged |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | +29.5 ps setup slack | +40.9 ps setup slack |
-| Hold at SS, TT and FF, 8 ps uncertainty, both modes | 0 | +13.4, +9.8, +4.1 ps | +22.0, +15.5, +8.8 ps |
-| Hold inside the block after the ECO's own route | 10 ps (the ECO's margin) | +2.5 ps at FF | +10.1 ps at FF |
-| Standard-cell power at the bench workload | at most 16.0 mW (1.1 goal) | 17.85 mW | 14.92 mW |
-| Clock-network power at the bench workload | at most 3.0 mW (1.1 goal) | 5.15 mW | 2.19 mW |
-| Power at the bench workload, macros | reported, macros unchanged | 40.51 mW, 22.66 mW | 37.58 mW, 22.66 mW |
-| Clock tree at SS, extracted | skew 60 ps (100 ps in 1.0), latency 420 ps | skew 98.6 ps, 292.1 to 390.7 ps | skew 58.7 ps, 245.0 to 303.7 ps (`freeze-6`: 61.1 ps) |
-| Clock tree buffers, levels | sized for their loads | 874 BUFx16f, 12 BUFx4, 162 dummy loads, 3 delay buffers at the root; 9 levels | 360 BUFx4 (two of them the stage-two fill branch's feed line), 95 BUFx8, 100 BUFx12, 13 BUFx16f, no dummy load or delay buffer at the root; 6 to 8 cells from the port (`runs/freeze-7.rst`) |
-| Clock slew at TT, extracted | 60 ps | 35.4 ps | 40.1 ps |
-| Hold cells in the final database | as few as the tree allows | 2,210 | 1,717 |
+| First slots after acceptance, redirect | 6 cycles (4 with a used prediction), 8 cycles | asserted on every block, 5 | asserted on every block, now with a block fetched again after a wrong entry byte at 4 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | +29.5 ps setup slack | +37.8 ps setup slack, *estimate* |
+| Hold at SS, TT and FF, 8 ps uncertainty, both modes | 0 | +13.4, +9.8, +4.1 ps | +12.9, +13.5, +11.1 ps, *estimate* at SS and FF |
+| Hold inside the block after the ECO's own route | 10 ps (the ECO's margin) | +2.5 ps at FF | +11.0 ps at FF, *estimate* |
+| Standard-cell power at the bench workload | at most 16.0 mW (1.1 goal) | 17.85 mW | 14.90 mW |
+| Clock-network power at the bench workload | at most 3.0 mW (1.1 goal) | 5.15 mW | 2.18 mW |
+| Power at the bench workload, macros | reported, macros unchanged | 40.51 mW, 22.66 mW | 37.56 mW, 22.66 mW |
+| Clock tree at SS, extracted | skew 60 ps (100 ps in 1.0), latency 420 ps | skew 98.6 ps, 292.1 to 390.7 ps | skew 52.9 ps, 250.8 to 303.6 ps |
+| Macro clock pins at SS, extracted | no later than the registers' mean plus 10 ps | not checked | 24 pins, 240.3 to 256.8 ps, against 281.0 ps (the mean 271.0 ps plus 10 ps) |
+| Clock tree buffers, levels | sized for their loads | 874 BUFx16f, 12 BUFx4, 162 dummy loads, 3 delay buffers at the root; 9 levels | 362 BUFx4, 96 BUFx8, 100 BUFx12, 13 BUFx16f, no dummy load or delay buffer at the root; 6 to 8 cells from the port (`runs/freeze-8.rst`) |
+| Clock slew at TT, extracted | 60 ps | 35.4 ps | 41.2 ps |
+| Hold cells in the final database | as few as the tree allows | 2,210 | 1,818 |
 | Scan shift at 10 ns | every chain | 16 chains | 16 chains |
-| Starting utilisation | 46% | 46.6% | 46.3% |
+| Starting utilisation | 46% | 46.6% | 46.2% |
 | Outline | 1.5 to 1, fixed at RTL freeze | 199.85 x 133.92 um (26,764 um2) | the same |
-| SLVT share | at most 28% of cells | 12.2% | 12.2% |
-| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 0.985%, VSS 0.981% | VDD 0.99%, VSS 1.27% |
-| Slew | the constraints' 280 ps (kit 320 ps) | worst 275.3 ps at SS | worst 273.2 ps at SS |
-| RC correlation, 500 worst endpoints | within 5% | worst 4.62% | **missed**: worst 7.89%, 5 of 500 over (`freeze-6`: 7.52%, 39 over) |
-| Stage margin, route against the tree | 10 to 50 ps below the tree's WNS | +29.9 ps (window +12.3 to +52.3) | +40.8 ps (window +14.5 to +54.5) |
+| SLVT share | at most 28% of cells | 12.2% | 11.8% |
+| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 0.985%, VSS 0.981% | VDD 0.88%, VSS 0.94% |
+| Slew | the constraints' 280 ps (kit 320 ps) | worst 275.3 ps at SS | worst 260.7 ps at SS |
+| RC correlation, 500 worst endpoints | within 5% | worst 4.62% | **missed**: worst 8.13%, 72 of 500 over (`freeze-7`: 7.89%, 5 over) |
+| Stage margin, route against the tree | 10 to 50 ps below the tree's WNS | +29.9 ps (window +12.3 to +52.3) | +37.8 ps (window +19.2 to +59.2) |
 | Routing, LVS, grid, crossings, DRC | clean | clean | clean |
 | Final netlist against the RTL and the synthesised netlist | proved | proved | proved |
 | Port buffers | a buffer at each port | every port, `scan_en` and `scan_mode` from the ECO | every port, all from placement |
 | Spare cells | a set for metal-only changes | none | 20 groups, 180 cells (`doc/integration.rst`) |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, control 20 of 20 | 27 of 30, control 20 of 20 |
 | Line and branch coverage | 90% | 99.2% and 97.9% | 99.2% and 97.9% |
-| CI run time | aim 20 minutes | 1,669 s | 1,266 s on a fresh clone of `a402340` (1,080 s when measured for review H7, `doc/flow.rst`, "Continuous integration"); over the aim |
+| CI run time | aim 20 minutes | 1,669 s | 1,085 s on a fresh clone of `81329b1`, with an empty home folder |
 
 ## Status
 
 Closed:
 
 - The specification, the interface, the reference model, the whole RTL at full size with LANES at 32 (any other value
-  stops elaboration), and the self-checking bench, which is locked at release 1.0 and passes at RTL and on the
-  synthesised and final netlists. The reviews of the plan and of release 1.0, and the causes and fixes of every
-  sign-off miss, are in `doc/design_review.rst`, each case with its test or run.
+  stops elaboration), and the self-checking bench, which passes at RTL and on the synthesised and final netlists. The
+  reviews of the plan and of release 1.0, the findings since, and the causes and fixes of every sign-off miss, are in
+  `doc/design_review.rst`, each case with its test or run.
+- The mend of the checked block's own mask after a wrong entry byte (design review L1), with the bench tests
+  `wrong_entry` and `wrong_entry_straddle`, which fail on the RTL before it and pass now, laid out in `freeze-8`.
 - The flow from synthesis to GDS and the hand-off views: scan, spare cells and port buffers at placement, the clock
-  tree rebuilt for power and skew (runs `cts-4` and `cts-5`), routing, and an ECO on the extracted route with a second
-  round when its route leaves a margin unmet (run `eco-3`) and the route scan that removed the DRT-1231 stop (run
-  `drt-1231`).
-- Release 1.1's second build, `freeze-7`, from one `make signoff` on a clean clone of `87eff96`, and its sign-off run
-  inside that make, `signoff-9`: SIGNOFF PASS with the lock (limits and bench) compared.
-- Both power goals of release 1.1: 14.92 mW in the standard cells (17.85 mW in 1.0) and 2.19 mW in the clock network
-  (5.15 mW), with setup at +40.9 ps, hold at +10.1 ps at FF inside the block after the ECO's own route, and the
-  macros' power unchanged (`runs/freeze-7.rst`; `runs/power-2.rst` for `freeze-6`'s breakdown against 1.0).
-- The rebuilt tree's skew: 58.7 ps at SS on `freeze-7`'s extracted route, against 60 ps, since the stage-two fill
-  branch hangs on a feed line from the entry net (review H10).
-- The technology set-up's layer RC takes the extraction rules' wire resistance, which cut the RC correlation's misses
-  from 39 to 5 (review H9, `runs/rc-study-1.rst`).
-- The release SDC stands alone: plain SDC for each mode and corner, held to the block's own constraints within 1 ps.
+  tree rebuilt for power and skew (runs `cts-4` and `cts-5`), with registers left on inner tree nets moved to a leaf
+  (L5), routing, and an ECO on the extracted route with a second round when its route leaves a margin unmet (runs
+  `eco-3`, L6) and the route scan that removed the DRT-1231 stop (run `drt-1231`).
+- Release 1.1's third build, `freeze-8`, and its sign-off run `signoff-10`: SIGNOFF PASS with the lock compared.
+- Both power goals of release 1.1: 14.90 mW in the standard cells (17.85 mW in 1.0) and 2.18 mW in the
+  clock network (5.15 mW), with the macros' power unchanged (`runs/freeze-8.rst`; `runs/power-2.rst` for the first
+  build's breakdown against 1.0).
+- The tree's skew: 52.9 ps at SS on `freeze-8`'s extracted route, against 60 ps.
+- The clock report reads both clock pins of all 12 macros and holds them to the macro rule at SS (L2), shown failing
+  by the fault `macro_clock_late`.
+- The technology set-up's layer RC takes the extraction rules' wire resistance (review H9, `runs/rc-study-1.rst`).
+- The release SDC stands alone: plain SDC for each mode and corner, held to the block's own constraints within 1 ps
+  (on `freeze-7`'s views).
 - Spare cells with their tie nets named at placement, the scan port buffers at placement, the ECO's second round, the
   route scan for DRT-1231 and the check on `LANES`, each with its review row in `doc/design_review.rst`.
-- CI with every check kept: 1,080 s when measured for review H7.
+- CI with every check kept: 1,085 s on a fresh clone of `81329b1`, inside the 20-minute aim.
 
 Open:
 
-- Release 1.1 is not cut: `make signoff` on `freeze-7` ends with exit status 1, since the RC correlation check misses
+- Release 1.1 is not cut: `make signoff` on `freeze-8` ends with exit status 1, since the RC correlation check misses
   (`tb/pending`), and no `signoff run --release` was made on it.
-- RC correlation: worst 7.89% against 5% on `freeze-7`, 5 of 500 endpoints over (4.62% in 1.0). The misses are
-  outputs on the east edge: their estimate carries the clock's excess of about 25 ps (the clock nets extract at 0.83 of
-  their global-route estimate) and long upright wires to the output buffers, which extract at about 0.1 fF/um against
-  the per-layer table's 0.15 to 0.17. `make rc-study` on both builds tried a capacitance fitted on the signal nets (worse
-  on both) and a separate scale for the clock nets (passes on `freeze-7`'s route, 13 over on `freeze-6`'s), so no
-  layer RC found yet holds on both routes (`runs/rc-study-1.rst`, `runs/rc-study-2.rst`). The next step is in the
-  design of those output paths, which moves the placement and needs a new build.
-- The tree's skew has 1.3 ps of margin on `freeze-7`: its ends are a leaf of two registers under `u_steer`'s pick gate
-  (245.0 ps) and the stage-one fill registers (303.7 ps), which the extraction moved 11 ps later than the tree stage's
-  estimate.
-- CI took 1,266 s on a fresh clone of `a402340`, over its 20-minute aim (1,080 s when measured for review H7); the
-  cause is not found.
+- Timing through the SRAM macros at SS and FF rests on the macro's typical-only view, derated by 10%: setup at SS and
+  hold at FF are estimates (L3). The margins left through a macro pin are given under "Targets and results".
+- RC correlation: worst 8.13% against 5% on `freeze-8`, 72 of 500 endpoints over (4.62% in 1.0, 7.89% with 5 over
+  on `freeze-7`). Every miss is a `dec_slot` output on the east edge whose global-route estimate is short of the
+  extracted arrival: 30 launched from `u_steer/dec_slot_valid[1]` and 42 from `u_steer/dec_slot_valid[3]`
+  (`tb/pending` lists them). The cause of the short estimate on these paths is not traced, and `make rc-study` was
+  not run on this build.
+- The hand-off views and the release folder were not rebuilt for `freeze-8`: the views, the release SDC's folded clock
+  arrivals, the pin and spare-cell tables and the scan chain lengths in `doc/integration.rst` are `freeze-7`'s.
 - A build repeats exactly only on the same kind of host: `freeze-6` repeated `freeze-5` through the tree but not from
-  global routing on. `freeze-7` repeated run `cts-5` through global routing on the same machine.
-- From release 1.0 and still open: the clock slew passes 55 ps (the tree's own target) at a few pins at SS (56.7 ps),
+  global routing on.
+- Findings L7 to L11 of the design review are open: the carry record survives a clear command, a mismatch at carry
+  counter 0 follows the ordinary carry rule, the wrong-entry-byte lowering can start from a dropped word, close blocks
+  train from one stale word, and the tree stage's comments (J1 to J3, L11).
+- From release 1.0 and still open: the clock slew passes 55 ps (the tree's own target) at a few pins at SS (58.5 ps),
   inside the 60 ps limit at TT; the DRT-1231 router defect is worked round, not mended; the locked limits give no budget
   to `fetch_ready`, `dec_ready` or the scan ports, which the configuration adds; three verifier mutants survive at
   lanes that no input reaches; `LANES` is built only at 32.
@@ -158,8 +170,9 @@ described in `doc/flow.rst`.
 | `make views-check`, `make views-test` | the Liberty views' port arcs against the flat block, the LEF abstract against the database and the release SDC against the block's own constraints, each shown failing on broken copies |
 | `make scan-test` | the scan shift simulation through every chain |
 | `make vt-check`, `make reset-check` | the SLVT share, and that no output follows a reset pin |
-| `make rc-check`, `make margin-check`, `make clock-check` | the RC correlation, the stage-margin result and the clock tree's targets, after routing |
+| `make rc-check`, `make margin-check`, `make clock-check` | the RC correlation, the stage-margin result and the clock tree's targets with the macro rule on both clock pins of every macro, after routing |
 | `make power-record`, `make clock-rc-record`, `make rc-study` | after `make signoff`: power by group, unit and tree level; the clock nets' estimated and extracted capacitance against their routed length, and the ends of the skew; the global-route estimate under other layer RC against the extracted delay |
+| `make macro-timing` | after routing: the worst setup at SS and hold at FF through a macro pin, estimates on the macro's typical-only view |
 | `make signoff` | everything to GDS, then `signoff run` and every check of the project's own |
 
 Stages run at 10 threads and detailed routing and the ECO at 14 (`NUM_CORES`, `ROUTE_CORES`), and a result repeats only

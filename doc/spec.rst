@@ -233,12 +233,13 @@ trained loop writes nothing. Counters saturate at 0 and 3.
 The words of one cycle (the previous block's carry word, the block's own word, the allocation) enter the retrain request
 register at edge 5 and then the four-place write queue, in that order. Each word enables in the write mask only the fields
 that its rule sets (the mask with its tag, the carry, either counter), and an allocation enables the whole word unless it
-protects its victim. The queue writes the oldest word and, when it targets the other table, the next one, at each edge.
-Words are never reordered, so a priority word is never overtaken by an older word to the same entry. Free places are
-counted after the oldest word's write at that edge, and a second word written at the same edge frees its place from the
-next edge. A priority word needs one free place and any other word two, so other words never take the last place and are
-dropped and counted in DROP instead. A priority word always finds a place: a mismatch removes every younger block, so
-priority cycles are at least seven cycles apart, other words leave at most three places taken, and the queue writes at
+protects its victim. A counter that rises, falls or is lowered is enabled only when its value changes, so one that stays
+at 0 or 3 keeps what the table holds. The queue writes the oldest word and, when it targets the other table, the next one,
+at each edge. Words are never reordered, so a priority word is never overtaken by an older word to the same entry. Free
+places are counted after the oldest word's write at that edge, and a second word written at the same edge frees its place
+from the next edge. A priority word needs one free place and any other word two, so other words never take the last place
+and are dropped and counted in DROP instead. A priority word always finds a place: a mismatch removes every younger block,
+so priority cycles are at least seven cycles apart, other words leave at most three places taken, and the queue writes at
 least one word at the edge where priority words arrive.
 
 Sweep

@@ -64,7 +64,7 @@
       "+test=apb,train_off +seed=1",
       "+test=reset,reset_phases +seed=1",
       "+test=preset,preset_phases +seed=1",
-      "+test=clear +seed=1"
+      "+test=clear,pending_write +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

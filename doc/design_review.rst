@@ -787,3 +787,35 @@ mend and the flow changes go into one new build from synthesis, run ``freeze-8``
      - note
      - Open.
      - None.
+
+Bench gaps found by fault reports
+---------------------------------
+
+A one-line fault in the RTL that passes every bench run shows a case that the bench does not reach. The RTL is not
+changed for such a fault; the bench gains the test that it lacked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - In the retrain unit, the pending-write search's valid bits for the three words of the retrain request register
+       were written to the wrong places (``pending_valid[4 - i]`` for ``pending_valid[4 + i]``): the block's own word
+       and its allocation were no longer searched in stage 0, and two places of the write queue were searched with the
+       request register's valid bits. Every bench run passed: no run counted the table words of a block looked up
+       again while its own earlier words stood in the request register or the queue.
+     - bench gap
+     - Bench test ``pending_write`` on the clear line: pairs of visits of a cold start block, the second accepted 1 to 8
+       cycles after the first, each pair on a fresh block, with UPDATE counted against the update policy: 4 words at
+       1 to 3 cycles (the second lookup reads the swept words before any write is pending), 2 at 4 to 6 cycles (it
+       meets the first visit's words in the request register or the queue and sends nothing, rule 1) and 3 at 7 and 8
+       cycles (it reads the written words and the tagged entry raises both counters). The case at 6 cycles is made
+       five times, so that the first visit's words stand at each of the queue's four places. No RTL change.
+     - On the fault, the case at 5 cycles and the first two cases at 6 cycles fail (UPDATE grows by 4 where the rules
+       give 2), so the run ``test=clear,pending_write`` fails; on the RTL every case passes. The case at 4 cycles passes
+       on the fault, because the search in stage 1 does not use these valid bits.

@@ -94,6 +94,9 @@ Closed:
   `doc/design_review.rst`, each case with its test or run.
 - The mend of the checked block's own mask after a wrong entry byte (design review L1), with the bench tests
   `wrong_entry` and `wrong_entry_straddle`, which fail on the RTL before it and pass now, laid out in `freeze-8`.
+- The bench test `pending_write`, which counts the table words of a block looked up again 1 to 8 cycles after
+  itself, against the update policy, and fails on a fault in the pending-write search of the retrain request
+  register (design review, M1). It changes no RTL and no stage of the flow.
 - The flow from synthesis to GDS and the hand-off views: scan, spare cells and port buffers at placement, the clock
   tree rebuilt for power and skew (runs `cts-4` and `cts-5`), with registers left on inner tree nets moved to a leaf
   (L5), routing, and an ECO on the extracted route with a second round when its route leaves a margin unmet (runs

@@ -82,7 +82,7 @@ margin left for a corner view of the macro.
 | Spare cells | a set for metal-only changes | none | 20 groups, 180 cells (`doc/integration.rst`) |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, control 20 of 20 | 27 of 30, control 20 of 20 |
 | Line and branch coverage | 90% | 99.2% and 97.9% | 99.2% and 97.9% |
-| CI run time | aim 20 minutes | 1,669 s | 1,085 s on a fresh clone of `81329b1`, with an empty home folder |
+| CI run time | aim 20 minutes | 1,669 s | 1,268 s on a fresh clone of `d9ed5c5`, with an empty home folder |
 
 ## Status
 
@@ -113,7 +113,7 @@ Closed:
   (on `freeze-7`'s views).
 - Spare cells with their tie nets named at placement, the scan port buffers at placement, the ECO's second round, the
   route scan for DRT-1231 and the check on `LANES`, each with its review row in `doc/design_review.rst`.
-- CI with every check kept: 1,085 s on a fresh clone of `81329b1`, inside the 20-minute aim.
+- CI with every check kept, passing on a fresh clone of `d9ed5c5` with an empty home folder.
 
 Open:
 
@@ -133,6 +133,8 @@ Open:
 - Findings L7 to L11 of the design review are open: the carry record survives a clear command, a mismatch at carry
   counter 0 follows the ordinary carry rule, the wrong-entry-byte lowering can start from a dropped word, close blocks
   train from one stale word, and the tree stage's comments (J1 to J3, L11).
+- CI took 1,268 s on a fresh clone of `d9ed5c5`, 68 s over the 20-minute aim (1,085 s at `81329b1`). The bench test
+  added since runs in under 0.1 s; the cause of the difference was not traced.
 - From release 1.0 and still open: the clock slew passes 55 ps (the tree's own target) at a few pins at SS (58.5 ps),
   inside the 60 ps limit at TT; the DRT-1231 router defect is worked round, not mended; the locked limits give no budget
   to `fetch_ready`, `dec_ready` or the scan ports, which the configuration adds; three verifier mutants survive at

@@ -112,6 +112,7 @@ signoff: $(BUILD)/final.gds
 	$(PYTHON) scripts/rc_correlation.py $(BUILD) || status=1; \
 	$(PYTHON) scripts/stage_margin.py $(BUILD) || status=1; \
 	$(MAKE) clock-check || status=1; \
+	$(MAKE) clock-slew-check || status=1; \
 	exit $$status
 
 # checks run on every landing: the bench with its mutants, and the flow through placement held to its constraints,

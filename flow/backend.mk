@@ -26,9 +26,22 @@ clock-check: $(BUILD)/5_3_eco.odb
 	$(call clock_report,5_3_eco.odb,$(BUILD)/5_3_eco.spef,eco,slow) && grep -q 'CLOCK PASS' $(BUILD)/clock_eco_slow.rpt
 	$(call clock_report,5_3_eco.odb,$(BUILD)/5_3_eco.spef,eco,typical) && grep -q 'CLOCK PASS' $(BUILD)/clock_eco_typical.rpt
 
+# clock-path slew: every pin of the clock network against the constraints' clock-path limit, in each mode at each
+# corner, one session each, on the ECO's extraction
+CLOCK_SLEW_MODES := func shift
+CLOCK_SLEW_CORNERS := slow typical fast
+.PHONY: clock-slew-check
+clock-slew-check: $(BUILD)/5_3_eco.odb
+	status=0; for mode in $(CLOCK_SLEW_MODES); do for corner in $(CLOCK_SLEW_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner ODB=$(BUILD)/5_3_eco.odb SPEF=$(BUILD)/5_3_eco.spef $(STAGE_ENV) $(OPENROAD) \
+	    scripts/check_clock_slew.tcl > $(BUILD)/clock_slew_$${mode}_$$corner.rpt 2>&1 || status=1; \
+	  grep '^clock slew\|^  ' $(BUILD)/clock_slew_$${mode}_$$corner.rpt; \
+	  grep -q 'CLOCK SLEW PASS' $(BUILD)/clock_slew_$${mode}_$$corner.rpt || status=1; \
+	done; done; exit $$status
+
 # clock tree, with timing repair at SS and FF
 $(BUILD)/.cts.hash: $(BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/place.odb flow/cts.tcl $(STAGE_COMMON)
+	@$(STAMP) $@ $(BUILD)/place.odb flow/cts.tcl flow/clock_network.tcl $(STAGE_COMMON)
 $(BUILD)/4_1_cts.odb: $(BUILD)/.cts.hash
 	$(call timed_stage,cts)
 	-$(call clock_report,4_1_cts.odb,,cts,slow)

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_network.tcl]
 
 # slow and fast corners in one session, so that repair sees setup at SS and hold at SS and FF together
 define_corners slow fast
@@ -13,17 +14,24 @@ read_constraints func
 set block [ord::get_db_block]
 
 # the macros' clock gates leave the tree while it is built and join it afterwards at the level above a register leaf,
-# so that a macro clock pin sees about the register latency; each gate is upsized for the 25 fF macro clock pin and
-# moved beside it, which keeps that pin's slew inside the tree's target
+# so that a macro clock pin sees about the register latency. Each gate is moved beside its macro clock pin and drives
+# the 25 fF pin through a pin buffer of its own there, which keeps the gate's output and the pin inside the slew target:
+# an ICGx5 driving the pin straight gave both 68 to 72 ps at SS (freeze-8), and the larger ICGx8DC, at 5.7 fF of clock
+# input against the ICGx5's 2.1 fF, slowed the macros' trunk instead
 set macro_gates {}
 foreach inst [macros] {
   foreach pin $floorplan(macro_clock_pins) {
     set macro_pin [$inst findITerm $pin]
     set gate [[[$macro_pin getNet] getFirstOutput] getInst]
-    $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+    $gate swapMaster [[ord::get_db] findMaster $cts(macro_gate)]
     [$gate findITerm CLK] disconnect
     set box [$macro_pin getBBox]
-    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $gate setLocation $pin_x $pin_y
+    insert_buffer -buffer_cell $cts(macro_pin_buffer) -net [sta::find_net [[$macro_pin getNet] getName]] \
+      -load_pins [sta::find_pin [$inst getName]/$pin] -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]] \
+      -buffer_name clkbuf_macro_pin -net_name clknet_macro_pin
     lappend macro_gates $gate
   }
 }
@@ -365,13 +373,98 @@ foreach {read_gate write_gate} $macro_gates {
 }
 lappend branches [$macro_trunk findITerm A] $macro_gates
 
-# the latest arrival at a branch's macro clock pins, or the mean at its registers
+# long clock wires above the branches: once the branches are joined and the clock buffers sized, the worst load of a
+# net that still sees more than the slew target gets a repeater halfway along from the net's driver, one a net a
+# round, since each repeater shortens the wire that the net's other loads see. Only nets of drivers named by the first
+# list and loads named by the second are repeated: the nets that this stage builds above the branches (entry, root,
+# feed and macro trunk nets), not the builder's own tree, whose balance a repeater would break. On a net whose driver
+# the third list names, every load beyond the branch reach gets a repeater at once, so that the root and the trunks
+# joined to the entry net from afar each gain one stage and keep their balance, while feed buffers beside the entry
+# buffer keep theirs. The branch arrivals after it and the clock report show what the repeaters moved.
+proc matches_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc repeat_long_clock_wires {driver_patterns load_patterns group_patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  for {set round 0} {$round < $::cts(repeat_rounds)} {incr round} {
+    update_clock_timing
+    set repeats {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![matches_any $driver_patterns $name]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      lassign [$inst getLocation] driver_x driver_y
+      set loads {}
+      set far {}
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst || ![matches_any $load_patterns [$load getName]]} {
+          continue
+        }
+        set pin [sta::find_pin [$load getName]/[[$iterm getMTerm] getName]]
+        set slew [pin_slew $pin]
+        lassign [$load getLocation] load_x load_y
+        if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $::cts(branch_reach) * $dbu} {
+          lappend far $load $pin
+        }
+        if {$slew > $::cts(max_clock_slew) && $slew > $worst} {
+          set worst $slew
+          set loads [list $load $pin]
+        }
+      }
+      if {[llength $loads] && [matches_any $group_patterns $name]} {
+        set loads $far
+      }
+      if {[llength $loads]} {
+        lappend repeats $inst $net $loads
+      }
+    }
+    set count 0
+    foreach {driver net loads} $repeats {
+      lassign [$driver getLocation] driver_x driver_y
+      foreach {load pin} $loads {
+        lassign [$load getLocation] load_x load_y
+        set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $load_y) / 2 / $site_height * $site_height / double($dbu)}]
+        set index [llength [$block getInsts]]
+        set slew [pin_slew $pin]
+        insert_buffer -buffer_cell $::cts(repeater_buffer) -net [sta::find_net [$net getName]] -load_pins $pin \
+          -location [list $x $y] -buffer_name clkbuf_repeat_$index -net_name clknet_repeat_$index
+        puts [format "repeater clkbuf_repeat_%d at (%.1f, %.1f) for %s on %s, at %.1f ps" $index $x $y \
+          [get_full_name $pin] [$net getName] $slew]
+        incr count
+      }
+    }
+    puts "clock loads repeated: $count"
+    if {!$count} {
+      break
+    }
+  }
+}
+
+# the latest arrival at a branch's macro clock pins, through their pin buffers, or the mean at its registers
 proc branch_arrival {gates means} {
   set latest 0.0
   set sum 0.0
   set count 0
   foreach gate $gates {
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set iterms [[[$gate findITerm GCLK] getNet] getITerms]
+    foreach iterm $iterms {
+      if {[string match *clkbuf_macro_pin* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend iterms {*}[[[[$iterm getInst] findITerm Y] getNet] getITerms]
+      }
+    }
+    foreach iterm $iterms {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         set latest [expr {max($latest, [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]])}]
       }
@@ -385,6 +478,16 @@ proc branch_arrival {gates means} {
   return [expr {$count ? $sum / $count : $latest}]
 }
 
+# the arrival a branch aims at: the free-running registers' mean, and for the macros' branch, whose latest macro clock
+# pin is its arrival, that mean less the macro lead, so that the macro rule (no later than the registers' mean plus
+# 10 ps) keeps its room through the later steps of this stage and through routing
+proc branch_target {input reference} {
+  if {[[$input getInst] getName] eq "clkbuf_trunk_macros"} {
+    return [expr {$reference - $::cts(macro_lead)}]
+  }
+  return $reference
+}
+
 # nets a branch may join
 proc branch_candidates {x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -392,6 +495,7 @@ proc branch_candidates {x y} {
   foreach inst [list $::entry_buffer {*}[[ord::get_db_block] getInsts]] {
     set name [$inst getName]
     if {![string match clkbuf_* $name] || [string match clkbuf_trunk_* $name] || [string match clkbuf_macro_* $name]
+        || [string match clkbuf_repeat_* $name]
         || [clock_port [$inst findITerm A]] ne $::design(core_clock) || [clock_gate_above [$inst findITerm A]] ne ""} {
       continue
     }
@@ -415,9 +519,10 @@ for {set round 0} {$round < $cts(branch_rounds)} {incr round} {
   set moved 0
   foreach {input gates} $branches {
     set arrival [branch_arrival $gates $means]
+    set target [branch_target $input $reference]
     puts [format "branch %s on %s: sinks at %.1f ps against %.1f ps" [[$input getInst] getName] [[$input getNet] getName] \
-      $arrival $reference]
-    if {abs($arrival - $reference) <= $cts(branch_tolerance)} {
+      $arrival $target]
+    if {abs($arrival - $target) <= $cts(branch_tolerance)} {
       continue
     }
     set hook [[$input getNet] getFirstOutput]
@@ -428,7 +533,7 @@ for {set round 0} {$round < $cts(branch_rounds)} {incr round} {
     set best 1e18
     foreach candidate [branch_candidates $x $y] {
       lassign $candidate net net_arrival distance
-      set cost [expr {abs($net_arrival + $cts(branch_wire_delay) * $distance + $own - $reference) + $cts(branch_distance_cost) * $distance}]
+      set cost [expr {abs($net_arrival + $cts(branch_wire_delay) * $distance + $own - $target) + $cts(branch_distance_cost) * $distance}]
       if {$cost < $best} {
         set best $cost
         set pick $net
@@ -480,12 +585,33 @@ for {set round 0} {$round < [llength $gate_sizes] - 1} {incr round} {
 set feed_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L}
 set root_net [[$root_buffer findITerm Y] getNet]
 lassign [$entry_buffer getLocation] entry_x entry_y
-proc feed_choice {gates} {
+proc feed_choice {input gates} {
   update_clock_timing
   set means [register_means]
   set reference [lindex [dict get $means ""] 0]
   set arrival [branch_arrival $gates $means]
-  return [list [register_spread] [expr {abs($arrival - $reference)}] $arrival $reference]
+  set spread [register_spread]
+  # a choice that leaves the trunk's input, or a feed buffer's on the way, over the slew target ranks after every
+  # choice that meets it
+  set worst [feed_slew $input]
+  if {$worst > $::cts(max_clock_slew)} {
+    set spread [expr {$spread + 1000.0}]
+  }
+  return [list $spread [expr {abs($arrival - $reference)}] $arrival $reference $worst]
+}
+# the worst slew at a trunk's input and at the feed buffers' inputs above it, up to the entry or root net
+proc feed_slew {input} {
+  set worst 0.0
+  set iterm $input
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set worst [expr {max($worst, [pin_slew [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]])}]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_feed_* [[$driver getInst] getName]]} {
+      break
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return $worst
 }
 proc better_choice {candidate best} {
   lassign $candidate spread error
@@ -497,7 +623,7 @@ foreach {input gates} $branches {
     continue
   }
   set trunk_name [[$input getInst] getName]
-  set choice [feed_choice $gates]
+  set choice [feed_choice $input $gates]
   lassign $choice spread error arrival reference
   if {$arrival - $reference <= $cts(branch_tolerance)} {
     continue
@@ -550,9 +676,9 @@ foreach {input gates} $branches {
         foreach gate $gates {
           $gate swapMaster [[ord::get_db] findMaster $gate_size]
         }
-        set choice [feed_choice $gates]
-        puts [format "branch %s fed by %d %s, gates %s: register spread %.1f ps, sinks at %.1f ps against %.1f ps" \
-          $trunk_name $stages $feed_size $gate_size [lindex $choice 0] [lindex $choice 2] [lindex $choice 3]]
+        set choice [feed_choice $input $gates]
+        puts [format "branch %s fed by %d %s, gates %s: register spread %.1f ps, sinks at %.1f ps against %.1f ps, slew %.1f ps" \
+          $trunk_name $stages $feed_size $gate_size [lindex $choice 0] [lindex $choice 2] [lindex $choice 3] [lindex $choice 4]]
         if {[better_choice $choice $best]} {
           set best [list {*}[lrange $choice 0 1] $stages $feed_size [lrepeat [llength $gates] $gate_size]]
         }
@@ -593,12 +719,17 @@ foreach {input gates} $branches {
 }
 
 repair_clock_slew
+
+repeat_long_clock_wires {clkbuf_entry* clkbuf_0_* clkbuf_feed_* clkbuf_trunk_macros clkbuf_repeat_*} \
+  {clkbuf_0_* clkbuf_trunk_* clkbuf_feed_* clkbuf_macro_* clkbuf_repeat_*} {clkbuf_entry*}
+repair_clock_slew
+
 update_clock_timing
 set means [register_means]
 set reference [lindex [dict get $means ""] 0]
 foreach {input gates} $branches {
   puts [format "branch %s on %s: sinks at %.1f ps against %.1f ps" [[$input getInst] getName] [[$input getNet] getName] \
-    [branch_arrival $gates $means] $reference]
+    [branch_arrival $gates $means] [branch_target $input $reference]]
 }
 
 set_placement_padding -global -left 0 -right 0
@@ -611,17 +742,31 @@ set_max_transition $cts(max_clock_slew) -clock_path [all_clocks]
 check_constrained
 estimate_parasitics -placement
 
-# the tree's own slew target at SS holds the kit's clock slew limit at TT with room for routing
-set slow_clock_pins 0
-set worst_clock_slew 0.0
-foreach pin [sta::all_registers -clock_pins] {
-  set slew [get_property $pin slew_max_rise]
-  set worst_clock_slew [expr {max($worst_clock_slew, $slew)}]
+# the tree's own slew target at SS on every pin of the clock network, register and macro clock pins apart from the
+# buffer and gate pins above them
+set slow_clock_pins [dict create sinks 0 tree 0]
+set worst_clock_slew [dict create sinks {0.0 ""} tree {0.0 ""}]
+foreach name [clock_network_pins] {
+  set pin [clock_network_pin $name]
+  set kind tree
+  set lib_port [$pin liberty_port]
+  if {$lib_port ne "NULL" && [get_property $lib_port is_register_clock]} {
+    set kind sinks
+  } elseif {![$pin is_top_level_port] && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    set kind sinks
+  }
+  set slew [pin_slew $pin]
+  if {$slew > [lindex [dict get $worst_clock_slew $kind] 0]} {
+    dict set worst_clock_slew $kind [list $slew $name]
+  }
   if {$slew > $cts(max_clock_slew)} {
-    incr slow_clock_pins
+    dict incr slow_clock_pins $kind
   }
 }
-puts [format "clock pins over the tree's %.0f ps slew target: %d, worst %.1f ps" $cts(max_clock_slew) $slow_clock_pins $worst_clock_slew]
+foreach kind {sinks tree} label {"register and macro clock pins" "tree buffer and gate pins"} {
+  puts [format "%s over the tree's %.0f ps slew target: %d, worst %.1f ps at %s" $label $cts(max_clock_slew) \
+    [dict get $slow_clock_pins $kind] {*}[dict get $worst_clock_slew $kind]]
+}
 report_clock_skew
 report_clock_latency
 report_worst_slack -max

@@ -69,10 +69,11 @@ set spare(cells) {INVx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
 set cts(setup_margin) 50
 set cts(hold_margin) 5
 
-# clock tree targets at SS on estimated wires: the kit's 60 ps clock slew at TT is about 67 ps at SS, and routing adds
-# about a tenth, so 55 ps leaves room. Skew within 60 ps holds every port register well inside sign-off's window of
-# 62.5 ps about the mean, and latency under 420 ps keeps the 10% early-late derate on the uncommon part of the tree
-# near 20 ps.
+# clock tree targets at SS on estimated wires: the constraints hold every clock path to 65 ps at every corner, and
+# routing moved clock pins' slew by up to a tenth either way of the estimate (run freeze-8), so 55 ps on every pin of
+# the clock network, buffer and gate pins as well as register and macro pins, leaves room. Skew within 60 ps holds
+# every port register well inside sign-off's window of 62.5 ps about the mean, and latency under 420 ps keeps the 10%
+# early-late derate on the uncommon part of the tree near 20 ps.
 set cts(max_clock_slew) 55
 set cts(max_skew) 60
 set cts(max_latency) 420
@@ -94,6 +95,18 @@ set cts(entry_buffer) BUFx16f_ASAP7_75t_L
 # input), and each um of it costs as much as 0.1 ps of mismatch. A trunk still late after that has its gates upsized.
 set cts(trunk_buffer) BUFx8_ASAP7_75t_L
 set cts(macro_buffer) BUFx4_ASAP7_75t_L
+# each macro clock pin is 25 fF: its gate drives it through a pin buffer beside the pin, since the ICGx5 alone gave the
+# gate's output 68 to 71 ps at SS estimated and up to 72 ps extracted (freeze-8)
+set cts(macro_gate) ICGx5_ASAP7_75t_L
+set cts(macro_pin_buffer) BUFx12_ASAP7_75t_L
+# the macros' branch aims its latest macro clock pin this far (ps) ahead of the free-running registers' mean
+set cts(macro_lead) 10
+# a load on a net above the branches that still sees more than the slew target once its driver is at the largest size
+# gets a repeater of this size halfway along from the driver, one a net in each of up to this many rounds; the entry
+# net's 70 um to the root buffer and 121 um to a trunk gave those inputs 72 and 87 ps at SS estimated (79 ps extracted
+# at the trunk, freeze-8)
+set cts(repeater_buffer) BUFx12_ASAP7_75t_L
+set cts(repeat_rounds) 12
 set cts(gate_cluster_diameter) 40
 set cts(gate_depth_tolerance) 25
 set cts(branch_reach) 40

@@ -13,8 +13,8 @@ read_db $build/place.odb
 read_constraints func
 set block [ord::get_db_block]
 
-# the macros' clock gates leave the tree while it is built and join it afterwards at the level above a register leaf,
-# so that a macro clock pin sees about the register latency. Each gate is moved beside its macro clock pin and drives
+# the macros' clock gates leave the tree while it is built and join it afterwards as one branch (below), so that a
+# macro clock pin sees about the register latency. Each gate is moved beside its macro clock pin and drives
 # the 25 fF pin through a pin buffer of its own there, which keeps the gate's output and the pin inside the slew target:
 # an ICGx5 driving the pin straight gave both 68 to 72 ps at SS (freeze-8), and the larger ICGx8DC, at 5.7 fF of clock
 # input against the ICGx5's 2.1 fF, slowed the macros' trunk instead
@@ -30,7 +30,8 @@ foreach inst [macros] {
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     $gate setLocation $pin_x $pin_y
     insert_buffer -buffer_cell $cts(macro_pin_buffer) -net [sta::find_net [[$macro_pin getNet] getName]] \
-      -load_pins [sta::find_pin [$inst getName]/$pin] -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]] \
+      -load_pins [sta::find_pin [$inst getName]/$pin] \
+      -location [list [expr {$pin_x / double([$block getDbUnitsPerMicron])}] [expr {$pin_y / double([$block getDbUnitsPerMicron])}]] \
       -buffer_name clkbuf_macro_pin -net_name clknet_macro_pin
     lappend macro_gates $gate
   }
@@ -373,85 +374,6 @@ foreach {read_gate write_gate} $macro_gates {
 }
 lappend branches [$macro_trunk findITerm A] $macro_gates
 
-# long clock wires above the branches: once the branches are joined and the clock buffers sized, the worst load of a
-# net that still sees more than the slew target gets a repeater halfway along from the net's driver, one a net a
-# round, since each repeater shortens the wire that the net's other loads see. Only nets of drivers named by the first
-# list and loads named by the second are repeated: the nets that this stage builds above the branches (entry, root,
-# feed and macro trunk nets), not the builder's own tree, whose balance a repeater would break. On a net whose driver
-# the third list names, every load beyond the branch reach gets a repeater at once, so that the root and the trunks
-# joined to the entry net from afar each gain one stage and keep their balance, while feed buffers beside the entry
-# buffer keep theirs. The branch arrivals after it and the clock report show what the repeaters moved.
-proc matches_any {patterns name} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-proc repeat_long_clock_wires {driver_patterns load_patterns group_patterns} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  for {set round 0} {$round < $::cts(repeat_rounds)} {incr round} {
-    update_clock_timing
-    set repeats {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![matches_any $driver_patterns $name]} {
-        continue
-      }
-      set net [[$inst findITerm Y] getNet]
-      lassign [$inst getLocation] driver_x driver_y
-      set loads {}
-      set far {}
-      set worst 0.0
-      foreach iterm [$net getITerms] {
-        set load [$iterm getInst]
-        if {$load eq $inst || ![matches_any $load_patterns [$load getName]]} {
-          continue
-        }
-        set pin [sta::find_pin [$load getName]/[[$iterm getMTerm] getName]]
-        set slew [pin_slew $pin]
-        lassign [$load getLocation] load_x load_y
-        if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $::cts(branch_reach) * $dbu} {
-          lappend far $load $pin
-        }
-        if {$slew > $::cts(max_clock_slew) && $slew > $worst} {
-          set worst $slew
-          set loads [list $load $pin]
-        }
-      }
-      if {[llength $loads] && [matches_any $group_patterns $name]} {
-        set loads $far
-      }
-      if {[llength $loads]} {
-        lappend repeats $inst $net $loads
-      }
-    }
-    set count 0
-    foreach {driver net loads} $repeats {
-      lassign [$driver getLocation] driver_x driver_y
-      foreach {load pin} $loads {
-        lassign [$load getLocation] load_x load_y
-        set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
-        set y [expr {($driver_y + $load_y) / 2 / $site_height * $site_height / double($dbu)}]
-        set index [llength [$block getInsts]]
-        set slew [pin_slew $pin]
-        insert_buffer -buffer_cell $::cts(repeater_buffer) -net [sta::find_net [$net getName]] -load_pins $pin \
-          -location [list $x $y] -buffer_name clkbuf_repeat_$index -net_name clknet_repeat_$index
-        puts [format "repeater clkbuf_repeat_%d at (%.1f, %.1f) for %s on %s, at %.1f ps" $index $x $y \
-          [get_full_name $pin] [$net getName] $slew]
-        incr count
-      }
-    }
-    puts "clock loads repeated: $count"
-    if {!$count} {
-      break
-    }
-  }
-}
-
 # the latest arrival at a branch's macro clock pins, through their pin buffers, or the mean at its registers
 proc branch_arrival {gates means} {
   set latest 0.0
@@ -495,7 +417,6 @@ proc branch_candidates {x y} {
   foreach inst [list $::entry_buffer {*}[[ord::get_db_block] getInsts]] {
     set name [$inst getName]
     if {![string match clkbuf_* $name] || [string match clkbuf_trunk_* $name] || [string match clkbuf_macro_* $name]
-        || [string match clkbuf_repeat_* $name]
         || [clock_port [$inst findITerm A]] ne $::design(core_clock) || [clock_gate_above [$inst findITerm A]] ne ""} {
       continue
     }
@@ -718,10 +639,6 @@ foreach {input gates} $branches {
   }
 }
 
-repair_clock_slew
-
-repeat_long_clock_wires {clkbuf_entry* clkbuf_0_* clkbuf_feed_* clkbuf_trunk_macros clkbuf_repeat_*} \
-  {clkbuf_0_* clkbuf_trunk_* clkbuf_feed_* clkbuf_macro_* clkbuf_repeat_*} {clkbuf_entry*}
 repair_clock_slew
 
 update_clock_timing

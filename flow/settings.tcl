@@ -101,12 +101,6 @@ set cts(macro_gate) ICGx5_ASAP7_75t_L
 set cts(macro_pin_buffer) BUFx12_ASAP7_75t_L
 # the macros' branch aims its latest macro clock pin this far (ps) ahead of the free-running registers' mean
 set cts(macro_lead) 10
-# a load on a net above the branches that still sees more than the slew target once its driver is at the largest size
-# gets a repeater of this size halfway along from the driver, one a net in each of up to this many rounds; the entry
-# net's 70 um to the root buffer and 121 um to a trunk gave those inputs 72 and 87 ps at SS estimated (79 ps extracted
-# at the trunk, freeze-8)
-set cts(repeater_buffer) BUFx12_ASAP7_75t_L
-set cts(repeat_rounds) 12
 set cts(gate_cluster_diameter) 40
 set cts(gate_depth_tolerance) 25
 set cts(branch_reach) 40

@@ -14,25 +14,17 @@ read_constraints func
 set block [ord::get_db_block]
 
 # the macros' clock gates leave the tree while it is built and join it afterwards as one branch (below), so that a
-# macro clock pin sees about the register latency. Each gate is moved beside its macro clock pin and drives
-# the 25 fF pin through a pin buffer of its own there, which keeps the gate's output and the pin inside the slew target:
-# an ICGx5 driving the pin straight gave both 68 to 72 ps at SS (freeze-8), and the larger ICGx8DC, at 5.7 fF of clock
-# input against the ICGx5's 2.1 fF, slowed the macros' trunk instead
+# macro clock pin sees about the register latency; each gate is upsized for the 25 fF macro clock pin and moved beside
+# it, and takes its final size once the branches are balanced
 set macro_gates {}
 foreach inst [macros] {
   foreach pin $floorplan(macro_clock_pins) {
     set macro_pin [$inst findITerm $pin]
     set gate [[[$macro_pin getNet] getFirstOutput] getInst]
-    $gate swapMaster [[ord::get_db] findMaster $cts(macro_gate)]
+    $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
     [$gate findITerm CLK] disconnect
     set box [$macro_pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    $gate setLocation $pin_x $pin_y
-    insert_buffer -buffer_cell $cts(macro_pin_buffer) -net [sta::find_net [[$macro_pin getNet] getName]] \
-      -load_pins [sta::find_pin [$inst getName]/$pin] \
-      -location [list [expr {$pin_x / double([$block getDbUnitsPerMicron])}] [expr {$pin_y / double([$block getDbUnitsPerMicron])}]] \
-      -buffer_name clkbuf_macro_pin -net_name clknet_macro_pin
+    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     lappend macro_gates $gate
   }
 }
@@ -374,19 +366,13 @@ foreach {read_gate write_gate} $macro_gates {
 }
 lappend branches [$macro_trunk findITerm A] $macro_gates
 
-# the latest arrival at a branch's macro clock pins, through their pin buffers, or the mean at its registers
+# the latest arrival at a branch's macro clock pins, or the mean at its registers
 proc branch_arrival {gates means} {
   set latest 0.0
   set sum 0.0
   set count 0
   foreach gate $gates {
-    set iterms [[[$gate findITerm GCLK] getNet] getITerms]
-    foreach iterm $iterms {
-      if {[string match *clkbuf_macro_pin* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-        lappend iterms {*}[[[[$iterm getInst] findITerm Y] getNet] getITerms]
-      }
-    }
-    foreach iterm $iterms {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         set latest [expr {max($latest, [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]])}]
       }
@@ -398,16 +384,6 @@ proc branch_arrival {gates means} {
     }
   }
   return [expr {$count ? $sum / $count : $latest}]
-}
-
-# the arrival a branch aims at: the free-running registers' mean, and for the macros' branch, whose latest macro clock
-# pin is its arrival, that mean less the macro lead, so that the macro rule (no later than the registers' mean plus
-# 10 ps) keeps its room through the later steps of this stage and through routing
-proc branch_target {input reference} {
-  if {[[$input getInst] getName] eq "clkbuf_trunk_macros"} {
-    return [expr {$reference - $::cts(macro_lead)}]
-  }
-  return $reference
 }
 
 # nets a branch may join
@@ -440,10 +416,9 @@ for {set round 0} {$round < $cts(branch_rounds)} {incr round} {
   set moved 0
   foreach {input gates} $branches {
     set arrival [branch_arrival $gates $means]
-    set target [branch_target $input $reference]
     puts [format "branch %s on %s: sinks at %.1f ps against %.1f ps" [[$input getInst] getName] [[$input getNet] getName] \
-      $arrival $target]
-    if {abs($arrival - $target) <= $cts(branch_tolerance)} {
+      $arrival $reference]
+    if {abs($arrival - $reference) <= $cts(branch_tolerance)} {
       continue
     }
     set hook [[$input getNet] getFirstOutput]
@@ -454,7 +429,7 @@ for {set round 0} {$round < $cts(branch_rounds)} {incr round} {
     set best 1e18
     foreach candidate [branch_candidates $x $y] {
       lassign $candidate net net_arrival distance
-      set cost [expr {abs($net_arrival + $cts(branch_wire_delay) * $distance + $own - $target) + $cts(branch_distance_cost) * $distance}]
+      set cost [expr {abs($net_arrival + $cts(branch_wire_delay) * $distance + $own - $reference) + $cts(branch_distance_cost) * $distance}]
       if {$cost < $best} {
         set best $cost
         set pick $net
@@ -506,33 +481,12 @@ for {set round 0} {$round < [llength $gate_sizes] - 1} {incr round} {
 set feed_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L}
 set root_net [[$root_buffer findITerm Y] getNet]
 lassign [$entry_buffer getLocation] entry_x entry_y
-proc feed_choice {input gates} {
+proc feed_choice {gates} {
   update_clock_timing
   set means [register_means]
   set reference [lindex [dict get $means ""] 0]
   set arrival [branch_arrival $gates $means]
-  set spread [register_spread]
-  # a choice that leaves the trunk's input, or a feed buffer's on the way, over the slew target ranks after every
-  # choice that meets it
-  set worst [feed_slew $input]
-  if {$worst > $::cts(max_clock_slew)} {
-    set spread [expr {$spread + 1000.0}]
-  }
-  return [list $spread [expr {abs($arrival - $reference)}] $arrival $reference $worst]
-}
-# the worst slew at a trunk's input and at the feed buffers' inputs above it, up to the entry or root net
-proc feed_slew {input} {
-  set worst 0.0
-  set iterm $input
-  for {set depth 0} {$depth < 4} {incr depth} {
-    set worst [expr {max($worst, [pin_slew [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]])}]
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_feed_* [[$driver getInst] getName]]} {
-      break
-    }
-    set iterm [[$driver getInst] findITerm A]
-  }
-  return $worst
+  return [list [register_spread] [expr {abs($arrival - $reference)}] $arrival $reference]
 }
 proc better_choice {candidate best} {
   lassign $candidate spread error
@@ -544,7 +498,7 @@ foreach {input gates} $branches {
     continue
   }
   set trunk_name [[$input getInst] getName]
-  set choice [feed_choice $input $gates]
+  set choice [feed_choice $gates]
   lassign $choice spread error arrival reference
   if {$arrival - $reference <= $cts(branch_tolerance)} {
     continue
@@ -597,9 +551,9 @@ foreach {input gates} $branches {
         foreach gate $gates {
           $gate swapMaster [[ord::get_db] findMaster $gate_size]
         }
-        set choice [feed_choice $input $gates]
-        puts [format "branch %s fed by %d %s, gates %s: register spread %.1f ps, sinks at %.1f ps against %.1f ps, slew %.1f ps" \
-          $trunk_name $stages $feed_size $gate_size [lindex $choice 0] [lindex $choice 2] [lindex $choice 3] [lindex $choice 4]]
+        set choice [feed_choice $gates]
+        puts [format "branch %s fed by %d %s, gates %s: register spread %.1f ps, sinks at %.1f ps against %.1f ps" \
+          $trunk_name $stages $feed_size $gate_size [lindex $choice 0] [lindex $choice 2] [lindex $choice 3]]
         if {[better_choice $choice $best]} {
           set best [list {*}[lrange $choice 0 1] $stages $feed_size [lrepeat [llength $gates] $gate_size]]
         }
@@ -640,14 +594,24 @@ foreach {input gates} $branches {
 }
 
 repair_clock_slew
-
 update_clock_timing
 set means [register_means]
 set reference [lindex [dict get $means ""] 0]
 foreach {input gates} $branches {
   puts [format "branch %s on %s: sinks at %.1f ps against %.1f ps" [[$input getInst] getName] [[$input getNet] getName] \
-    [branch_arrival $gates $means] [branch_target $input $reference]]
+    [branch_arrival $gates $means] $reference]
 }
+
+# the ICGx5 gave its 25 fF macro clock pin 68 to 72 ps at SS, over the constraints' 65 ps clock-path limit (freeze-8).
+# The larger gate goes in only now, because its 5.7 fF clock input, where the ICGx5 has 2.1 fF, changes the macros'
+# branch: sized so from the start, the branch joined the entry net from afar and slowed it (run cts-6).
+foreach gate $macro_gates {
+  $gate swapMaster [[ord::get_db] findMaster $cts(macro_gate)]
+}
+update_clock_timing
+set means [register_means]
+puts [format "macro clock gates at %s: macro pins at %.1f ps against %.1f ps" $cts(macro_gate) \
+  [branch_arrival $macro_gates $means] [lindex [dict get $means ""] 0]]
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement

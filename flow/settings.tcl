@@ -69,11 +69,10 @@ set spare(cells) {INVx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
 set cts(setup_margin) 50
 set cts(hold_margin) 5
 
-# clock tree targets at SS on estimated wires: the constraints hold every clock path to 65 ps at every corner, and
+# clock tree targets at SS on estimated wires: the constraints hold every clock pin to 65 ps at every corner, and
 # routing moved clock pins' slew by up to a tenth either way of the estimate (run freeze-8), so 55 ps on every pin of
-# the clock network, buffer and gate pins as well as register and macro pins, leaves room. Skew within 60 ps holds
-# every port register well inside sign-off's window of 62.5 ps about the mean, and latency under 420 ps keeps the 10%
-# early-late derate on the uncommon part of the tree near 20 ps.
+# the clock network leaves room. Skew within 60 ps holds every port register well inside sign-off's window of 62.5 ps
+# about the mean, and latency under 420 ps keeps the 10% early-late derate on the uncommon part of the tree near 20 ps.
 set cts(max_clock_slew) 55
 set cts(max_skew) 60
 set cts(max_latency) 420
@@ -95,12 +94,9 @@ set cts(entry_buffer) BUFx16f_ASAP7_75t_L
 # input), and each um of it costs as much as 0.1 ps of mismatch. A trunk still late after that has its gates upsized.
 set cts(trunk_buffer) BUFx8_ASAP7_75t_L
 set cts(macro_buffer) BUFx4_ASAP7_75t_L
-# each macro clock pin is 25 fF: its gate drives it through a pin buffer beside the pin, since the ICGx5 alone gave the
-# gate's output 68 to 71 ps at SS estimated and up to 72 ps extracted (freeze-8)
-set cts(macro_gate) ICGx5_ASAP7_75t_L
-set cts(macro_pin_buffer) BUFx12_ASAP7_75t_L
-# the macros' branch aims its latest macro clock pin this far (ps) ahead of the free-running registers' mean
-set cts(macro_lead) 10
+# final size of each macro clock gate, set once the branches are balanced: about 42 ps into a 25 fF macro clock pin at
+# SS, where the ICGx5 that balancing uses gave 68 to 72 ps
+set cts(macro_gate) ICGx8DC_ASAP7_75t_L
 set cts(gate_cluster_diameter) 40
 set cts(gate_depth_tolerance) 25
 set cts(branch_reach) 40

@@ -785,7 +785,8 @@ mend and the flow changes go into one new build from synthesis, run ``freeze-8``
        leaf, where the stage builds one trunk for them. The stage's change for ``freeze-8`` (L5) left this comment
        and J1 to J3 as they were.
      - note
-     - Open.
+     - The comment now says that the gates join the tree as one branch, with the clock-path slew change (N rows).
+       J1 to J3 stay open.
      - None.
 
 Bench gaps found by fault reports
@@ -819,3 +820,106 @@ changed for such a fault; the bench gains the test that it lacked.
      - On the fault, the case at 5 cycles and the first two cases at 6 cycles fail (UPDATE grows by 4 where the rules
        give 2), so the run ``test=clear,pending_write`` fails; on the RTL every case passes. The case at 4 cycles passes
        on the fault, because the search in stage 1 does not use these valid bits.
+
+Clock-path slew change
+----------------------
+
+The constraints hold every clock pin to 65 ps at every corner (``set_max_transition -clock_path``). On ``freeze-8``'s
+routed design 28 clock pins were over it at SS, and one at TT and FF. The worst were the input of the steering gates'
+trunk, which had joined the entry net 121 um from the entry buffer (79.2 ps at SS, 75.9 and 75.3 ps at TT and FF), and
+the outputs of the macro clock gates, each an ICGx5 driving a 25 fF macro clock pin (up to 72.1 ps). On the tree
+stage's estimate of the same flow, 26 pins were over at SS: all 24 macro clock gate outputs, that trunk input and the
+root buffer's input. The sign-off command passed it, and so did the project's clock report, which read only register
+and macro clock pins. The timer's own slew check (``report_check_types -max_slew``) leaves the clock-path limit out on
+a propagated clock: on the tree stage's database of the ``freeze-8`` flow it listed no clock pin, while the trunk's
+input stood at 87.3 ps against 65 ps.
+
+The change (run ``freeze-9``) sizes each macro clock gate for its pin once the branches are balanced, reports the slew
+of every clock-network pin at the end of the tree stage, and adds a check of its own, ``scripts/check_clock_slew.tcl``
+(``make clock-slew-check``), which traces the clock network from the ports and holds every pin of it to the
+constraints' clock-path limit in both modes at SS, TT and FF. Two earlier versions, one with repeaters on the long nets
+above the branches and one with a buffer at each macro clock pin and the macros' branch aimed 10 ps early, were tried
+to the tree stage or the detailed route and taken out (run ``cts-6``). The first version was reviewed against the
+requirements by working concrete cases through it, on the tree stage's log of a trial run; the rows below give what
+that review and the trials found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - The repeater pass ran after balancing. On the entry net the far loads gained unequal stages (49.1 ps on the
+       steering gates' trunk, 43.1 ps on the root), and nothing balanced again. The steering gates' trunk, which also
+       carries the stage-one fill gate, went from 6.6 to 17.7 ps late at the tree stage.
+     - serious
+     - The repeater pass was taken out.
+     - Run ``cts-6``: skew 84.6 ps at SS on the detailed route's extraction against 60 ps.
+   * - N2
+     - The repeaters stood at the midpoint of driver and load, and five of the eight midpoints fell on a macro or its
+       halo, so legalization moved one by up to 11.2 um. The macro trunk's net was repeated one load a round, so four
+       of the twelve macros sat one repeater below the other eight.
+     - moderate
+     - The repeater pass was taken out.
+     - Run ``cts-6``.
+   * - N3
+     - ``insert_buffer`` names a macro pin buffer inside the macro's hierarchy
+       (``u_tagged_table/g_bank[4].u_sram/clkbuf_macro_pin8845``), so a match on the bare name found none. The macros'
+       branch then read no sinks and an arrival of 0.0 ps, and balancing hung the macro trunk on a register leaf.
+     - serious
+     - The pin buffers were taken out.
+     - Run ``cts-6``.
+   * - N4
+     - With a buffer at each macro clock pin and the macros' branch aimed 10 ps ahead of the registers' mean,
+       balancing hung the macro trunk on the entry net 93 um from the entry buffer, which put the steering gates'
+       trunk input at 127.9 ps and the skew at 63.1 ps at the tree stage.
+     - serious
+     - The macro gates keep the ICGx5 size through balancing and take the ICGx8DC size after it, with no pin buffer
+       and no lead.
+     - Run ``freeze-9``: the tree stage repeats ``freeze-8``'s branches, with skew 53.0 ps and the macro pins at 240.1 to
+       252.6 ps against the rule's 286.9 ps.
+   * - N5
+     - The entry net still carries the root buffer 70 um away and the steering gates' trunk 121 um away, and the
+       stage-one fill tree hangs a leaf at the south edge 81 um below a level-two buffer that stands with its other
+       leaves at the north. Nothing repairs these inputs: the buffer sizing reads only the rising slew and stops at
+       BUFx16f, and the routes extract slower than the estimate (84.9 ps at the leaf in ``cts-6``, about 55 ps
+       estimated).
+     - serious
+     - None. Listed among the known issues in the README.
+     - The routed slew check on ``freeze-9`` (``runs/freeze-9.rst``).
+   * - N6
+     - A clock net left out of the SPEF is timed with its pin loads alone, so the slew check would pass it.
+     - moderate
+     - The check fails when a driver or load of the clock network has no extracted parasitics.
+     - On ``cts-6``'s route, a copy of the extraction without the entry net fails the check, naming
+       ``clkbuf_entry8852/Y``.
+   * - N7
+     - A clock pin cut off the tree (a macro gate's clock input left open, say) drops out of the trace, and the check
+       would pass without it.
+     - moderate
+     - The check fails when a register clock pin or either clock pin of a macro is not reached from a clock port.
+     - With one macro read gate's clock input disconnected on the tree stage's database of the ``freeze-8`` flow, the
+       check fails naming ``u_base_table/g_bank[0].u_sram/u_macro/rclk``.
+   * - N8
+     - A fault for the check in the sign-off run needs the check to pass on the clean build, and on ``freeze-9`` it
+       does not (N5), so no such fault stands in the configuration.
+     - minor
+     - None. The check is shown failing on recorded bad inputs instead.
+     - The tree stage's database of the ``freeze-8`` flow fails it with 26 pins over at SS estimated (the trunk, root
+       and macro gate outputs among them), and the cases of N6 and N7 fail it too.
+   * - N9
+     - The check applies the constraints' 65 ps at every corner, looser at TT than the kit's 60 ps clock limit.
+     - note
+     - None. The sign-off command's clock check holds clock pins to 60 ps at TT.
+     - The sign-off run's clock slew at TT (``runs/freeze-9.rst``).
+   * - N10
+     - The trace starts only at ports and follows every input of a cell it reaches: a generated clock makes it stop
+       with an error (in the tree stage too), a clock used as data would pull data pins into the check, and an output
+       port on a clock net is not listed.
+     - note
+     - None. The design has no generated clock, no clock used as data and no clock output.
+     - None.

@@ -96,6 +96,8 @@ A block provides four things, and the stage scripts are shared.
        registers' mean plus ``cts(branch_tolerance)``.
    * - ``cts(feed_buffers)``
      - The sizes of feed buffer tried for a trunk still late on the root net, the first also for a feed line of two.
+   * - ``cts(macro_gate)``
+     - The size each macro clock gate takes once the branches are balanced.
    * - ``route(max_layer)``
      - Top signal layer. Signals route from M2 and the tree from M5 up to it.
 
@@ -273,7 +275,10 @@ latency balancing, and then joins them by hand. Each clock buffer whose loads se
 up, from BUFx4 to BUFx8, BUFx12 and BUFx16f. An entry buffer (BUFx16f) at the ``clk`` pin drives the long net to the
 root buffer, so that a deep gated branch can start 60 ps ahead of the root. Gates within 40 um and 25 ps of depth of
 each other share a trunk buffer at their centre, and the macros' gates share one trunk through a BUFx4 beside each
-macro. The stage reads each branch's depth, from its gate's clock pin to the mean of its registers, and moves each
+macro. Each macro clock gate stands beside its macro clock pin as an ICGx5 while the branches are balanced, and takes
+the ICGx8DC size once they are, because the ICGx5 left its output and the 25 fF pin at 68 to 72 ps at SS, over the
+constraints' 65 ps clock-path limit (``freeze-8``). Sized so from the start, or driving its pin through a buffer, the
+gates changed the macros' branch enough that balancing hung its trunk on the entry net from afar (run ``cts-6``). The stage reads each branch's depth, from its gate's clock pin to the mean of its registers, and moves each
 trunk, in up to five rounds, to the entry or root net or to a tree net within 40 um whose arrival brings the branch's
 sinks nearest the free-running registers' mean; a trunk within 10 ps stays put. Only the entry and root nets may be
 joined from afar, because a long branch on an inner net delays every register below that net. A trunk that is still
@@ -285,6 +290,10 @@ and of choices within 1 ps of spread the one nearest the free-running mean. In r
 stage-two fill branch stayed on the root net 24 ps late and set the skew (run ``freeze-6``); on ``freeze-6``'s placement
 two BUFx4 bring it to the mean and the spread at this stage from 55.6 to 40.3 ps (run ``cts-5``). Run ``cts-4``
 records the runs that led to this structure.
+
+The stage ends with a report of the slew of every pin of the clock network at SS against the tree's target, the
+register and macro clock pins apart from the buffer and gate pins. Run ``cts-6`` also records a pass that put repeaters
+on the long nets above the branches after balancing, and why it was taken out again.
 
 The builder can leave a register on an inner net of the register tree, beside the leaf buffers that the net drives,
 where the register sees the clock a whole leaf stage early. The stage moves each such register to the output of its

@@ -1241,9 +1241,10 @@ The ``clk`` tree is an H-tree for the ungated registers with a tree of its own b
 placed at the centre of its registers. The macros' clock gates stay out of the tree while it is built. Each is then placed
 beside its macro clock pin, the two gates of each macro are hung on a buffer of their own, and those buffers on one trunk
 placed at the centre of the gates. The trunk joins the register tree as one branch, on the net from which the macro clock
-pins arrive nearest the registers' mean, so that they meet the macro rule in the table below. The tree is routed on M5 to M7
-and estimated with M5's RC. Its wires keep the default width and spacing, with no non-default rule, so that the extracted wires
-have the neighbours that the set-up's layer capacitance counts and the global-route estimate of clock arrival holds.
+pins arrive nearest the registers' mean, so that they meet the macro rule in the table below. Each macro clock gate is then
+sized for its 25 fF pin (ICGx8DC), which keeps the pin inside the tree's slew target. The tree is routed on M5 to M7 and estimated with M5's RC. Its wires keep the default
+width and spacing, with no non-default rule, so that the extracted wires have the neighbours that the set-up's layer
+capacitance counts and the global-route estimate of clock arrival holds.
 
 .. list-table::
    :header-rows: 1
@@ -1252,9 +1253,10 @@ have the neighbours that the set-up's layer capacitance counts and the global-ro
    * - Target, at SS on estimated wires
      - Value
      - Reason
-   * - Clock slew at every register and macro pin
+   * - Clock slew at every pin of the clock network, buffer and gate pins as well as register and macro pins
      - 55 ps
-     - The kit's clock limit is 60 ps at TT, which is about 67 ps at SS, and routing adds about a tenth.
+     - The constraints hold every clock pin to 65 ps at every corner (the kit's clock limit is 60 ps at TT), and
+       routing moves a pin's slew by up to a tenth of the estimate either way.
    * - Skew between the registers of ``clk``
      - 60 ps
      - Port budgets count from the mean arrival, and sign-off holds every port register within 62.5 ps of it. Skew also
@@ -1271,7 +1273,10 @@ have the neighbours that the set-up's layer capacitance counts and the global-ro
 ``scripts/clock_report.tcl`` gives each clock's latency range, mean and skew, the macro pins apart, and the worst clock
 slew, and it is run after the tree and on the extracted route. It fails when the slow corner misses the skew, latency or
 macro target. The SDC holds the clock pins to 65 ps and data pins to 280 ps at every corner, 40 ps inside the kit's 320 ps,
-so that each repair step works to them.
+so that each repair step works to them. ``scripts/check_clock_slew.tcl`` holds every pin of the clock network, from the
+clock ports through buffers and gates to the register and macro clock pins, to the SDC's clock-path limit on the routed
+design, in both modes at SS, TT and FF (``make clock-slew-check``). The timer's own slew check leaves the clock-path
+limit out on a propagated clock, so that check is the one that sees it.
 
 Scan
 ----

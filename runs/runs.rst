@@ -370,3 +370,27 @@ last column.
      - 0
      - 12,328
      - ``freeze-8.rst``
+   * - cts-6
+     - e2e7ec1
+     - the tree stage with repeaters on the long nets above the branches and a buffer at each macro clock pin, on a
+       rebuild of ``freeze-8``'s placement: clock pins over 65 ps at SS from 26 to 0 at the tree stage and 2 on the
+       detailed route, but skew 84.6 ps on it; a second version without the repeaters: skew 63.1 ps at the tree stage
+     - +44.4 (detailed route)
+     - 0
+     - -5.3 SS, +0.4 FF (detailed route)
+     - 0
+     - 0
+     - 12,295
+     - ``cts-6.rst``
+   * - freeze-9
+     - e2e7ec1
+     - ``freeze-8``'s placement rebuilt, with the macro clock gates sized for their pins after balancing: GDS;
+       ``signoff-11`` failed on ``faults`` alone, ``signoff-12`` open; clock pins over 65 ps 4 at SS and 2 at TT and FF
+       (28, 1 and 1 on ``freeze-8``); skew 62.4 ps at SS missed; RC correlation missed (8.94%, 19 over)
+     - +47.4 (sign-off)
+     - 0
+     - +14.2 SS, +10.8 FF (sign-off)
+     - 0
+     - 0
+     - 12,330
+     - ``freeze-9.rst``

@@ -59,6 +59,58 @@ if {[llength $network] < 2} {
   fail "no clock network traced"
 }
 
+# every register clock pin and both clock pins of every macro must lie on the trace, or a pin cut off the tree would
+# drop out of the check unseen
+set traced [dict create]
+foreach name $network {
+  dict set traced [string map {\\ {}} $name] 1
+}
+set untraced [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  if {![dict exists $traced [get_full_name $pin]]} {
+    dict set untraced [get_full_name $pin] 1
+  }
+}
+foreach inst [macros] {
+  foreach name $floorplan(macro_clock_pins) {
+    set pin_name [string map {\\ {}} [$inst getName]]/$name
+    if {![dict exists $traced $pin_name]} {
+      dict set untraced $pin_name 1
+    }
+  }
+}
+if {[dict size $untraced]} {
+  fail "[dict size $untraced] register or macro clock pins not reached from a clock port, first [lindex [dict keys $untraced] 0]"
+}
+
+# on an extraction, a clock net that the SPEF leaves unannotated would be timed with its pin loads alone
+if {$source eq "extracted"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set unannotated {}
+  set listing 0
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+      set listing 1
+      continue
+    }
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line]} {
+      set listing 2
+      continue
+    }
+    if {$listing && [regexp {^\s+(\S+)} $line -> pin_name] && [dict exists $traced $pin_name]} {
+      lappend unannotated $pin_name
+    }
+  }
+  if {!$listing} {
+    fail "no parasitic annotation report read"
+  }
+  if {[llength $unannotated]} {
+    fail "[llength $unannotated] clock network drivers or loads without extracted parasitics, first [lindex $unannotated 0]"
+  }
+}
+
 # each pin's slew, the worse of rise and fall, against the clock-path limit
 set over {}
 set worst 0.0
@@ -81,7 +133,7 @@ foreach name $network {
 
 set over [lsort -real -decreasing -index 1 $over]
 puts [format "clock slew %s/%s (%s): %d clock network pins, worst %.1f ps at %s; %d over the clock-path limit of %.1f ps" \
-  $mode $corner $source [llength $network] $worst $worst_pin [llength $over] $limit]
+  $mode $corner $source [llength $network] $worst [string map {\\ {}} $worst_pin] [llength $over] $limit]
 foreach entry [lrange $over 0 49] {
   lassign $entry pin slew
   puts [format "  %-70s %7.1f ps" [string map {\\ {}} $pin] $slew]

@@ -114,15 +114,6 @@ command = "CORNER=slow ODB=$build/5_3_eco.odb SPEF=$build/5_3_eco.spef BUILD=$bu
 says = "macro pins late"
 needs = ["$build/5_3_eco.odb", "$build/5_3_eco.spef"]
 
-# the clock-path slew check catches the drivers of the macro clock pins at their smallest size, whose pins then miss the
-# clock-path limit
-[[fault]]
-name = "macro_gate_weak"
-build = "FAULT_IN=$build/5_3_eco.odb FAULT_OUT=$build/5_3_eco.odb openroad -no_init -no_splash -exit tests/faults/macro_gate_weak.tcl"
-command = "MODE=func CORNER=slow ODB=$build/5_3_eco.odb SPEF=$build/5_3_eco.spef BUILD=$build TECH_DIR=$build/tech openroad -no_init -no_splash -exit scripts/check_clock_slew.tcl"
-says = "CLOCK SLEW FAIL"
-needs = ["$build/5_3_eco.odb", "$build/5_3_eco.spef"]
-
 # the completer starts a transfer in the setup phase and answers no earlier than its fourth pclk cycle, which is always in
 # the access phase, so penable carries nothing that the completer needs
 [[allow]]

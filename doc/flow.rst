@@ -271,33 +271,40 @@ free, since a dont_touch flop stops the tree builder. Placement also buffers ``s
 
 The clock tree stage builds the free-running register tree and each gated branch as nets of their own
 (``clock_tree_synthesis -clk_nets``), with BUFx4 leaves of up to 20 registers within 30 um, no dummy loads and no
-latency balancing, and then joins them by hand. Each clock buffer whose loads see more than the slew target goes a size
-up, from BUFx4 to BUFx8, BUFx12 and BUFx16f. An entry buffer (BUFx16f) at the ``clk`` pin drives the long net to the
-root buffer, so that a deep gated branch can start 60 ps ahead of the root. Gates within 40 um and 25 ps of depth of
-each other share a trunk buffer at their centre, and the macros' gates share one trunk through a BUFx4 beside each
-macro. Each macro clock gate stands beside its macro clock pin as an ICGx5 while the branches are balanced, and takes
-the ICGx8DC size once they are, because the ICGx5 left its output and the 25 fF pin at 68 to 72 ps at SS, over the
-constraints' 65 ps clock-path limit (``freeze-8``). Sized so from the start, or driving its pin through a buffer, the
-gates changed the macros' branch enough that balancing hung its trunk on the entry net from afar (run ``cts-6``). The stage reads each branch's depth, from its gate's clock pin to the mean of its registers, and moves each
-trunk, in up to five rounds, to the entry or root net or to a tree net within 40 um whose arrival brings the branch's
-sinks nearest the free-running registers' mean; a trunk within 10 ps stays put. Only the entry and root nets may be
-joined from afar, because a long branch on an inner net delays every register below that net. A trunk that is still
-late has its gates upsized. A trunk that still arrives late on the root net is then tried fed from the entry net
-through a feed line: one buffer beside the entry buffer that drives the trunk's
-wire, at BUFx4, BUFx8 or BUFx12, or two BUFx4, the second halfway to the trunk, with the trunk's gates at ICGx1 and
-ICGx2. The stage keeps the choice that gives the core clock's registers the least spread, the root net among them,
-and of choices within 1 ps of spread the one nearest the free-running mean. In release 1.1's first build the
-stage-two fill branch stayed on the root net 24 ps late and set the skew (run ``freeze-6``); on ``freeze-6``'s placement
-two BUFx4 bring it to the mean and the spread at this stage from 55.6 to 40.3 ps (run ``cts-5``). Run ``cts-4``
-records the runs that led to this structure.
+latency balancing, and then joins them by hand. The builder can leave a register on an inner net of the register tree,
+beside the leaf buffers that the net drives, where the register sees the clock a whole leaf stage early. The stage
+moves each such register to the output of its nearest leaf. The builder can also hang a load far from its parent
+buffer (a leaf at the south edge below a level-two buffer at the north, say). In each of the builder's nets below a
+buffer of its own, the loads farther than the clock reach, 60 um, move to a new buffer of the parent's size, fed from
+the parent's input net and placed halfway between the buffer above the parent and those loads, so the stage count stays
+the same.
 
-The stage ends with a report of the slew of every pin of the clock network at SS against the tree's target, the
-register and macro clock pins apart from the buffer and gate pins. Run ``cts-6`` also records a pass that put repeaters
-on the long nets above the branches after balancing, and why it was taken out again.
+Each clock buffer whose loads see more than the slew target goes a size up, from BUFx4 to BUFx8, BUFx12 and BUFx16f.
+An entry buffer (BUFx16f) at the ``clk`` pin drives the root buffer, so that a deep gated branch can start 60 ps ahead
+of the root. Gates within 40 um and 25 ps of depth of each other share a trunk buffer at their centre. Each macro's two
+clock gates hang on a BUFx4 beside them, and those buffers on one trunk for each channel between the macro columns, so
+the macros join the tree as two branches and no macro clock net crosses the macro block. Each macro clock gate stands
+beside its macro clock pin as an ICGx5 while the branches are balanced, and takes the ICGx8DC size once they are. The
+ICGx5 gives its 25 fF pin 68 to 72 ps at SS, over the constraints' 65 ps clock-path limit, and the ICGx8DC's larger
+clock input changes the macros' branches enough to move their trunks in balancing.
 
-The builder can leave a register on an inner net of the register tree, beside the leaf buffers that the net drives,
-where the register sees the clock a whole leaf stage early. The stage moves each such register to the output of its
-nearest leaf.
+The stage reads each branch's depth, from its gate's clock pin to the mean of its registers, and moves each trunk, in
+up to five rounds, to the entry or root net or to a tree net within 40 um whose arrival brings the branch's sinks
+nearest the free-running registers' mean; a trunk within 10 ps stays put. Only the entry and root nets may be joined
+from afar, because a long branch on an inner net delays every register below that net. A trunk that is still late has
+its gates upsized. A trunk that still arrives late on the root net is then tried fed from the entry net through a feed
+line: one buffer beside the entry buffer that drives the trunk's wire, at BUFx4, BUFx8 or BUFx12, or two BUFx4, the
+second halfway to the trunk, with the trunk's gates at ICGx1 and ICGx2. The stage keeps the choice that gives the core
+clock's registers the least spread, the root net among them, and of choices within 1 ps of spread the one nearest the
+free-running mean.
+
+The nets above the branches are laid where the branches need them, so their loads can stand far from the driver: the
+steering trunk about 120 um from the entry buffer, the root buffer 70 um from it and a gated trunk 95 um from the root.
+Once the branches are balanced, each load of the entry, root, trunk and feed nets farther than the clock reach takes a
+BUFx12 lead halfway along its run. A lead on the root's input delays every register of the free-running tree alike, and
+a lead on a trunk delays that branch alone, so the late trunks' gates are upsized again with the leads in place. The
+stage ends with a report of the slew of every pin of the clock network at SS against the tree's target, the register
+and macro clock pins apart from the buffer and gate pins.
 
 Make restarts a stage when the content of its inputs changes, not their dates. Each stage has a stamp file
 (``.floorplan.hash``, ``.cts.hash`` and so on) that ``scripts/stamp.sh`` rewrites only when the hash of the stage's

@@ -1240,11 +1240,18 @@ Clock tree
 The ``clk`` tree is an H-tree for the ungated registers with a tree of its own below each payload clock gate, each gate
 placed at the centre of its registers. The macros' clock gates stay out of the tree while it is built. Each is then placed
 beside its macro clock pin, the two gates of each macro are hung on a buffer of their own, and those buffers on one trunk
-placed at the centre of the gates. The trunk joins the register tree as one branch, on the net from which the macro clock
-pins arrive nearest the registers' mean, so that they meet the macro rule in the table below. Each macro clock gate is then
-sized for its 25 fF pin (ICGx8DC), which keeps the pin inside the tree's slew target. The tree is routed on M5 to M7 and estimated with M5's RC. Its wires keep the default
-width and spacing, with no non-default rule, so that the extracted wires have the neighbours that the set-up's layer
-capacitance counts and the global-route estimate of clock arrival holds.
+for each of the two channels between the macro columns, placed at the centre of the channel's gates. Each trunk joins the
+register tree as a branch, on the net from which its macro clock pins arrive nearest the registers' mean, so that they
+meet the macro rule in the table below. Each macro clock gate is then sized for its 25 fF pin (ICGx8DC), which keeps the
+pin inside the tree's slew target.
+
+No clock net has a load farther than the clock reach from its driver. A far load in the tree builder's own nets moves
+to a new buffer at its parent's level, halfway between the buffer above the parent and the load. A far load of the nets
+above the branches (the entry, root, trunk and feed nets) takes a lead buffer halfway along its run, after the branches
+are balanced, and late trunks' gates are upsized again with the leads in place. The tree is routed on M5 to M7 and
+estimated with M5's RC. Its wires keep the default width and spacing, with no non-default rule, so that the extracted
+wires have the neighbours that the set-up's layer capacitance counts and the global-route estimate of clock arrival
+holds.
 
 .. list-table::
    :header-rows: 1
@@ -1257,6 +1264,10 @@ capacitance counts and the global-route estimate of clock arrival holds.
      - 55 ps
      - The constraints hold every clock pin to 65 ps at every corner (the kit's clock limit is 60 ps at TT), and
        routing moves a pin's slew by up to a tenth of the estimate either way.
+   * - Clock reach, from a clock driver to each of its loads (Manhattan)
+     - 60 um
+     - On the extracted route a load up to 63 um from a BUFx12 or BUFx16f saw at most 54 ps at SS, and loads 68 to
+       121 um out saw 64 to 82 ps, while the estimate read such runs up to 30 ps fast (run ``freeze-9``).
    * - Skew between the registers of ``clk``
      - 60 ps
      - Port budgets count from the mean arrival, and sign-off holds every port register within 62.5 ps of it. Skew also

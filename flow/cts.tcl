@@ -68,8 +68,8 @@ foreach gate $payload_gates {
 
 # the clk pin sits at the middle of the south edge and the tree's top level at the centre of the registers. The tree
 # is routed on M5 to M7 and estimated with M5's RC (rc.tcl). Its nets keep the default width and spacing: under the
-# double-spacing rule the routed upper levels had 25 to 30% less capacitance than the per-layer estimate, which counts
-# neighbours at minimum spacing, and the clock's estimated arrival came out 40 ps late (run freeze-2). The register
+# double-spacing rule the routed upper levels have 25 to 30% less capacitance than the per-layer estimate, which counts
+# neighbours at minimum spacing, and the clock's estimated arrival comes out about 40 ps late. The register
 # tree and every gated branch are built as separate nets, which the builder does not balance against each other; no
 # dummy loads are added, since they only burn clock power.
 set_routing_layers -clock M5-$route(max_layer) -signal M2-$route(max_layer)
@@ -258,6 +258,79 @@ foreach inst [$block getInsts] {
 }
 puts "registers moved from inner tree nets to a leaf: $moved"
 
+# Manhattan distance between two instances' origins, in um
+proc clock_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# the loads of a net farther than the clock reach from its driver
+proc far_loads {net driver} {
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $driver && [clock_distance $driver [$iterm getInst]] > $::cts(clock_reach)} {
+      lappend far $iterm
+    }
+  }
+  return $far
+}
+
+# a new clock buffer of the given master at a location, its output on a new net, its input on no net
+proc new_clock_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+# The builder hangs a load far from its parent buffer now and then (a leaf 81 um below its level-two buffer, its
+# route 30 ps slower and over the clock-path limit). In each of the builder's nets below a buffer of its own, the loads
+# farther than the clock reach move to a new buffer of the parent's size and level, fed from the parent's own input
+# net and placed halfway between the buffer above the parent and those loads, so that the stage count stays and no
+# clock wire runs over the reach.
+set split 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![regexp {^clkbuf_[0-9]+_} [[$driver getInst] getName]]} {
+    continue
+  }
+  set parent [$driver getInst]
+  set upper_net [[$parent findITerm A] getNet]
+  set upper [$upper_net getFirstOutput]
+  if {$upper eq "NULL" || ![regexp {^clkbuf_[0-9]+_} [[$upper getInst] getName]]} {
+    continue
+  }
+  set far [far_loads $net $parent]
+  if {![llength $far]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lassign [[$upper getInst] getLocation] upper_x upper_y
+  set x [expr {($upper_x + $sum_x / [llength $far]) / 2}]
+  set y [expr {($upper_y + $sum_y / [llength $far]) / 2 / $site_height * $site_height}]
+  set buffer [new_clock_buffer [[$parent getMaster] getName] split_$split $x $y]
+  [$buffer findITerm A] connect $upper_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm Y] getNet]
+  }
+  puts [format "%d loads farther than %.0f um from %s moved to clkbuf_split_%d" [llength $far] $cts(clock_reach) \
+    [$parent getName] $split]
+  incr split
+}
+puts "clock buffers added for far loads in the builder's nets: $split"
+
 # an entry buffer beside the clk pin drives the tree's root buffer, so that a gated branch can start ahead of the
 # root; the port's driving cell alone gave the root's input a slow edge
 set dbu [$block getDbUnitsPerMicron]
@@ -334,37 +407,51 @@ while {[llength $left]} {
   lappend branches [$buffer findITerm A] $cluster
 }
 
-# each macro's two clock gates hang on a buffer of their own beside them, and those buffers on one trunk at the
-# macros' centre, so that the macros join the tree as a single branch
+# each macro's two clock gates hang on a buffer of their own beside them, and those buffers on one trunk for each
+# channel between the macro columns, at the centre of its gates, so that no macro clock net spans the macro block; the
+# macros of a channel join the tree as one branch
+set channels {}
+foreach gate [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $macro_gates] {
+  set x [lindex [$gate getLocation] 0]
+  if {![llength $channels] || $x - $last_x > $floorplan(macro_channel) * $dbu} {
+    lappend channels {}
+  }
+  lset channels end [list {*}[lindex $channels end] $gate]
+  set last_x $x
+}
 set macro_buffer [[ord::get_db] findMaster $cts(macro_buffer)]
-set macro_trunk_net [odb::dbNet_create $block clknet_trunk_macros]
-$macro_trunk_net setSigType CLOCK
-set macro_trunk [odb::dbInst_create $block [[ord::get_db] findMaster $cts(trunk_buffer)] clkbuf_trunk_macros]
-set sum_x 0
-set sum_y 0
-foreach gate $macro_gates {
-  lassign [$gate getLocation] x y
-  incr sum_x $x
-  incr sum_y $y
+set macro_trunk_nets {}
+foreach gates $channels {
+  set index [llength $macro_trunk_nets]
+  set sum_x 0
+  set sum_y 0
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set macro_trunk [new_clock_buffer $cts(trunk_buffer) trunk_macros_$index [expr {$sum_x / [llength $gates]}] \
+    [expr {$sum_y / [llength $gates] / $site_height * $site_height}]]
+  [$macro_trunk findITerm A] connect [[$root_buffer findITerm Y] getNet]
+  set trunk_net [[$macro_trunk findITerm Y] getNet]
+  lappend macro_trunk_nets $trunk_net
+  foreach {read_gate write_gate} $macro_gates {
+    if {$read_gate ni $gates} {
+      continue
+    }
+    lassign [$read_gate getLocation] x y
+    set net [odb::dbNet_create $block clknet_macro_[$read_gate getId]]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_[$read_gate getId]]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $trunk_net
+    [$buffer findITerm Y] connect $net
+    [$read_gate findITerm CLK] connect $net
+    [$write_gate findITerm CLK] connect $net
+  }
+  lappend branches [$macro_trunk findITerm A] $gates
 }
-$macro_trunk setLocation [expr {$sum_x / [llength $macro_gates]}] [expr {$sum_y / [llength $macro_gates]}]
-$macro_trunk setPlacementStatus PLACED
-[$macro_trunk findITerm A] connect [[$root_buffer findITerm Y] getNet]
-[$macro_trunk findITerm Y] connect $macro_trunk_net
-foreach {read_gate write_gate} $macro_gates {
-  lassign [$read_gate getLocation] x y
-  set index [llength [$block getInsts]]
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $macro_trunk_net
-  [$buffer findITerm Y] connect $net
-  [$read_gate findITerm CLK] connect $net
-  [$write_gate findITerm CLK] connect $net
-}
-lappend branches [$macro_trunk findITerm A] $macro_gates
 
 # the latest arrival at a branch's macro clock pins, or the mean at its registers
 proc branch_arrival {gates means} {
@@ -446,38 +533,40 @@ for {set round 0} {$round < $cts(branch_rounds)} {incr round} {
   }
 }
 # a trunk whose registers still arrive late has its gates upsized, a step a round, since no net offers an earlier start
-set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}
-for {set round 0} {$round < [llength $gate_sizes] - 1} {incr round} {
-  update_clock_timing
-  set means [register_means]
-  set reference [lindex [dict get $means ""] 0]
-  set upsized 0
-  foreach {input gates} $branches {
-    if {[branch_arrival $gates $means] - $reference <= $cts(branch_tolerance)} {
-      continue
-    }
-    foreach gate $gates {
-      set step [lsearch $gate_sizes [[$gate getMaster] getName]]
-      if {$step >= 0 && $step < [llength $gate_sizes] - 1} {
-        $gate swapMaster [[ord::get_db] findMaster [lindex $gate_sizes [expr {$step + 1}]]]
-        incr upsized
+proc upsize_late_gates {branches} {
+  set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}
+  for {set round 0} {$round < [llength $gate_sizes] - 1} {incr round} {
+    update_clock_timing
+    set means [register_means]
+    set reference [lindex [dict get $means ""] 0]
+    set upsized 0
+    foreach {input gates} $branches {
+      if {[branch_arrival $gates $means] - $reference <= $::cts(branch_tolerance)} {
+        continue
+      }
+      foreach gate $gates {
+        set step [lsearch $gate_sizes [[$gate getMaster] getName]]
+        if {$step >= 0 && $step < [llength $gate_sizes] - 1} {
+          $gate swapMaster [[ord::get_db] findMaster [lindex $gate_sizes [expr {$step + 1}]]]
+          incr upsized
+        }
       }
     }
-  }
-  puts "clock gates upsized on late trunks: $upsized"
-  if {!$upsized} {
-    break
+    puts "clock gates upsized on late trunks: $upsized"
+    if {!$upsized} {
+      break
+    }
   }
 }
+upsize_late_gates $branches
 
 # a trunk that is still late on the root net, while the entry net would make it early, is tried fed from the entry
 # net instead: through one buffer beside the entry buffer, which then drives the trunk's wire, at each of the feed
 # sizes, or through that buffer and a second one halfway to the trunk, at the smallest size; the gates at their two
 # smallest sizes each time. It keeps the choice that gives the core clock's registers the least spread, the root net
-# among them; of choices within 1 ps of spread, the one whose registers come nearest the free-running mean. Release
-# 1.1's first build left the stage-two fill gate on the root net 24 ps late at this stage and 33 ps late on the
-# extracted route, where it set the skew (run freeze-6); on the entry net alone it was 46 ps early, and one feed
-# buffer left it 24 ps early, further out than the register tree's own spread.
+# among them; of choices within 1 ps of spread, the one whose registers come nearest the free-running mean. The entry
+# net alone can leave such a trunk far earlier than the register tree's own spread, and one feed buffer still outside
+# it, so the second stage is offered too.
 set feed_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L}
 set root_net [[$root_buffer findITerm Y] getNet]
 lassign [$entry_buffer getLocation] entry_x entry_y
@@ -494,7 +583,7 @@ proc better_choice {candidate best} {
   return [expr {$spread < $best_spread - 1.0 || ($spread <= $best_spread + 1.0 && $error < $best_error)}]
 }
 foreach {input gates} $branches {
-  if {[$input getNet] ne $root_net || [string match clkbuf_trunk_macros [[$input getInst] getName]]} {
+  if {[$input getNet] ne $root_net || [string match clkbuf_trunk_macros_* [[$input getInst] getName]]} {
     continue
   }
   set trunk_name [[$input getInst] getName]
@@ -593,6 +682,37 @@ foreach {input gates} $branches {
   }
 }
 
+# The nets above the branches are laid where the branches need them, so a load can stand far from its driver: the
+# steering trunk 121 um from the entry buffer, the root buffer 70 um from it, a gated trunk 95 um from the root, each
+# over the clock-path limit on the route. Each load of the entry, root, trunk and feed nets farther than the clock reach
+# from its driver takes a lead buffer halfway along, so that neither half of the run exceeds the reach. A lead on the
+# root's input delays every register of the free-running tree alike; one on a trunk delays that branch alone, and the
+# late trunks' gates are upsized again with the leads in place.
+set lead_nets [list $entry_net $root_net {*}$macro_trunk_nets]
+foreach net [$block getNets] {
+  if {[string match clknet_trunk_* [$net getName]] || [string match clknet_feed_* [$net getName]]} {
+    lappend lead_nets $net
+  }
+}
+set leads 0
+foreach net [lsort -unique $lead_nets] {
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [far_loads $net $driver] {
+    set load [$iterm getInst]
+    lassign [$load getLocation] x y
+    set lead [new_clock_buffer $cts(lead_buffer) lead_$leads [expr {($driver_x + $x) / 2}] \
+      [expr {($driver_y + $y) / 2 / $site_height * $site_height}]]
+    $iterm disconnect
+    $iterm connect [[$lead findITerm Y] getNet]
+    [$lead findITerm A] connect $net
+    puts [format "lead buffer for %s, %.1f um from %s" [$load getName] [clock_distance $driver $load] [$driver getName]]
+    incr leads
+  }
+}
+puts "lead buffers on the nets above the branches: $leads"
+upsize_late_gates $branches
+
 repair_clock_slew
 update_clock_timing
 set means [register_means]
@@ -602,9 +722,9 @@ foreach {input gates} $branches {
     [branch_arrival $gates $means] $reference]
 }
 
-# the ICGx5 gave its 25 fF macro clock pin 68 to 72 ps at SS, over the constraints' 65 ps clock-path limit (freeze-8).
-# The larger gate goes in only now, because its 5.7 fF clock input, where the ICGx5 has 2.1 fF, changes the macros'
-# branch: sized so from the start, the branch joined the entry net from afar and slowed it (run cts-6).
+# the ICGx5 gives its 25 fF macro clock pin 68 to 72 ps at SS, over the constraints' 65 ps clock-path limit. The larger
+# gate goes in only now, once the branches are balanced, because its 5.7 fF clock input, where the ICGx5 has 2.1 fF,
+# changes the macros' branch enough to move its trunk in balancing.
 foreach gate $macro_gates {
   $gate swapMaster [[ord::get_db] findMaster $cts(macro_gate)]
 }

@@ -65,22 +65,23 @@ set spare(macro_clearance) 2
 set spare(tie) TIELOx1_ASAP7_75t_L
 set spare(cells) {INVx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 DFFHQNx1_ASAP7_75t_L 1}
 
-# clock tree; the hold margin sits on top of the 8 ps uncertainty, and 15 ps cost over 13,000 hold buffers in cts-1
+# clock tree; the hold margin sits on top of the 8 ps uncertainty, and 15 ps costs over 13,000 hold buffers
 set cts(setup_margin) 50
 set cts(hold_margin) 5
 
 # clock tree targets at SS on estimated wires: the constraints hold every clock pin to 65 ps at every corner, and
-# routing moved clock pins' slew by up to a tenth either way of the estimate (run freeze-8), so 55 ps on every pin of
-# the clock network leaves room. Skew within 60 ps holds every port register well inside sign-off's window of 62.5 ps
-# about the mean, and latency under 420 ps keeps the 10% early-late derate on the uncommon part of the tree near 20 ps.
+# routing moves a clock pin's slew by up to a tenth either way of the estimate on a run within the clock reach
+# (below), so 55 ps on every pin of the clock network leaves room. Skew within 60 ps holds every port register well
+# inside sign-off's window of 62.5 ps about the mean, and latency under 420 ps keeps the 10% early-late derate on the
+# uncommon part of the tree near 20 ps.
 set cts(max_clock_slew) 55
 set cts(max_skew) 60
 set cts(max_latency) 420
 
 # clock tree buffers: a leaf of 20 registers within 30 um is about 10 fF of clock pins and as much wire, which a
-# BUFx4 drives inside the slew target at a quarter of the input capacitance of the BUFx16f that release 1.0 used
-# throughout; larger buffers come in only where the slew target asks for them. The entry buffer beside the clk pin
-# drives the long net to the root.
+# BUFx4 drives inside the slew target at a quarter of the input capacitance of a BUFx16f; larger buffers come in
+# only where the slew target asks for them. The entry buffer beside the clk pin drives the nets to the root and to the
+# branches that join ahead of it.
 set cts(sink_cluster_size) 20
 set cts(sink_cluster_diameter) 30
 set cts(leaf_buffer) BUFx4_ASAP7_75t_L
@@ -88,14 +89,22 @@ set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root_buffer) BUFx12_ASAP7_75t_L
 set cts(entry_buffer) BUFx16f_ASAP7_75t_L
 
-# gated branches: gates within 40 um and 25 ps of depth of each other share a trunk buffer, as do the macros' own
-# buffers. A trunk joins the entry or root net, or a register tree net within 40 um, where its sinks meet the
-# free-running registers' mean within 10 ps. Its wire is reckoned at 0.15 ps/um at SS (M5 with the load of a buffer
-# input), and each um of it costs as much as 0.1 ps of mismatch. A trunk still late after that has its gates upsized.
+# clock reach: no clock net carries a load farther than this from its driver. On the extracted route a load up to 63 um
+# from a BUFx12 or BUFx16f sees at most 54 ps at SS, while loads 68 to 121 um out see 64 to 82 ps against the
+# constraints' 65 ps, and the estimate can read such a run 30 ps fast. A far load takes a buffer of its own halfway
+# along, a lead of this size on the nets above the branches.
+set cts(clock_reach) 60
+set cts(lead_buffer) BUFx12_ASAP7_75t_L
+
+# gated branches: gates within 40 um and 25 ps of depth of each other share a trunk buffer; the macros' buffers, one
+# beside each macro's clock gates, share one trunk for each channel between the macro columns. A trunk joins the
+# entry or root net, or a register tree net within 40 um, where its sinks meet the free-running registers' mean within
+# 10 ps. Its wire is reckoned at 0.15 ps/um at SS (M5 with the load of a buffer input), and each um of it costs as much
+# as 0.1 ps of mismatch. A trunk still late after that has its gates upsized.
 set cts(trunk_buffer) BUFx8_ASAP7_75t_L
 set cts(macro_buffer) BUFx4_ASAP7_75t_L
 # final size of each macro clock gate, set once the branches are balanced: about 42 ps into a 25 fF macro clock pin at
-# SS, where the ICGx5 that balancing uses gave 68 to 72 ps
+# SS, where the ICGx5 that balancing uses gives 68 to 72 ps
 set cts(macro_gate) ICGx8DC_ASAP7_75t_L
 set cts(gate_cluster_diameter) 40
 set cts(gate_depth_tolerance) 25

@@ -889,8 +889,10 @@ that review and the trials found.
        BUFx16f, and the routes extract slower than the estimate (84.9 ps at the leaf in ``cts-6``, about 55 ps
        estimated).
      - serious
-     - None. Listed among the known issues in the README.
-     - The routed slew check on ``freeze-9`` (``runs/freeze-9.rst``).
+     - The clock reach (section "Clock reach change" below): far loads of the builder's nets move to a new buffer at
+       their parent's level, and far loads of the entry, root, trunk and feed nets take a lead halfway.
+     - Run ``freeze-10``: every clock-network pin within 65 ps in both modes at SS, TT and FF on the ECO's extraction
+       (worst 58.5 ps at SS), against 4 pins over at SS on ``freeze-9``.
    * - N6
      - A clock net left out of the SPEF is timed with its pin loads alone, so the slew check would pass it.
      - moderate
@@ -905,8 +907,8 @@ that review and the trials found.
      - With one macro read gate's clock input disconnected on the tree stage's database of the ``freeze-8`` flow, the
        check fails naming ``u_base_table/g_bank[0].u_sram/u_macro/rclk``.
    * - N8
-     - A fault for the check in the sign-off run needs the check to pass on the clean build, and on ``freeze-9`` it
-       does not (N5), so no such fault stands in the configuration.
+     - A fault for the check in the sign-off run needs the check to pass on the clean build. It passes on
+       ``freeze-10``, but no such fault stands in the configuration yet.
      - minor
      - None. The check is shown failing on recorded bad inputs instead.
      - The tree stage's database of the ``freeze-8`` flow fails it with 26 pins over at SS estimated (the trunk, root
@@ -914,12 +916,98 @@ that review and the trials found.
    * - N9
      - The check applies the constraints' 65 ps at every corner, looser at TT than the kit's 60 ps clock limit.
      - note
-     - None. The sign-off command's clock check holds clock pins to 60 ps at TT.
-     - The sign-off run's clock slew at TT (``runs/freeze-9.rst``).
+     - None. The sign-off command's clock check holds only the register clock pins to 60 ps at TT (8,525 pins, the
+       ``slew/func/TT`` and ``slew/shift/TT`` items); the buffer, gate and macro clock pins are held to 65 ps by the
+       project's check alone.
+     - Run ``freeze-10``: register clock pins at most 41.7 ps at TT in the clock report, and every clock-network pin at
+       most 47.0 ps at TT in the project's check.
    * - N10
      - The trace starts only at ports and follows every input of a cell it reaches: a generated clock makes it stop
        with an error (in the tree stage too), a clock used as data would pull data pins into the check, and an output
        port on a clock net is not listed.
      - note
      - None. The design has no generated clock, no clock used as data and no clock output.
+     - None.
+
+Clock reach change
+------------------
+
+On ``freeze-9``'s route the clock pins over the constraints' 65 ps limit, and the late end of its skew, all sat at the
+far end of a long clock net: the entry net's 121 um and 70 um runs, the root net's 95 um run and a fill-tree leaf 85 um
+below its level-two buffer. The change (run ``freeze-10``) holds every clock net to a clock reach of 60 um. Far loads of
+the tree builder's nets move to a new buffer at their parent's level, far loads of the entry, root, trunk and feed nets
+take a BUFx12 lead halfway once the branches are balanced, and the macros join through one trunk per channel between
+the macro columns. The change was reviewed against the requirements by working concrete cases through it on the tree
+stage's database of that run; the rows below give what the review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - A lead halfway keeps both halves inside the reach only on a run up to twice the reach. The steering trunk's run
+       is 120.9 um, so its lead stands 60.3 um from the entry buffer, inside a macro. Legalization moved it out of the
+       halo, and the entry net ends with a load 65.3 um from its buffer. Runs from the entry buffer to the north-east
+       corner would be about 200 um.
+     - serious
+     - None yet. The fix is a chain of leads spaced inside the reach and kept off the macros.
+     - Run ``freeze-10``: the entry net's far load is 65.3 um out and sees 36.3 ps at SS on the extraction, inside the
+       limit.
+   * - P2
+     - The reach is measured before the final legalization and with no margin, and nothing checks it afterwards. The
+       second macro trunk stands 59.7 um from the root buffer before legalization and 60.3 um after it.
+     - moderate
+     - None yet. A check of every clock load against the reach at the end of the stage would report P1 and P2.
+     - Run ``freeze-10``: the root net's far load sees 50.2 ps at SS on the extraction.
+   * - P3
+     - A lead on a macro trunk is never balanced back. Adding the lead that a trunk 0.3 um farther out would get puts
+       that channel's macro pins 11.4 ps after the registers' mean at the tree stage, over the macro rule, and the
+       stage does not fail on it.
+     - moderate
+     - None yet. Balancing with the leads in place, or a stage failure on the macro rule, would cover it.
+     - The clock report on the ECO's extraction checks the macro rule. On ``freeze-10`` the pins are 23.9 ps inside
+       it.
+   * - P4
+     - The leads are added after balancing and the feed choice. On ``freeze-10``'s placement they moved the branches by
+       11 to 14 ps and the spread from 40.7 to 48.0 ps, and the slew repair's upsizing of the steering trunk brought it
+       back to 39.5 ps.
+     - moderate
+     - None yet. Balancing again after the leads would remove the dependence on the slew repair.
+     - Run ``freeze-10``: skew 39.5 ps at the tree stage and 51.0 ps on the ECO's extraction, against 60 ps.
+   * - P5
+     - The fault ``macro_clock_late`` named the single macro trunk, which the change replaces by two, so the fault
+       could not be built.
+     - serious
+     - The fault now delays the input of every macro trunk.
+     - A run of the fault on ``freeze-10``'s ECO database puts all 24 macro pins at 767.4 to 776.7 ps and the clock
+       report fails; the sign-off run's ``faults`` check on ``freeze-10`` passes, 4 of 4 (``signoff-13``).
+   * - P6
+     - A split buffer is not measured again. Far loads on opposite sides of their parent, or more than twice the
+       reach from the buffer above, would leave a split net over the reach.
+     - minor
+     - None. The five splits on ``freeze-10`` are 29.3 to 40.4 um from both ends.
+     - Run ``freeze-10``.
+   * - P7
+     - The lead pass orders its nets by database handle, so lead names can change from run to run on the same
+       placement.
+     - minor
+     - None. Nothing names a lead.
+     - None.
+   * - P8
+     - The macro gates are grouped into channels by a gap in x wider than the macro channel (14 um). The gaps are
+       9.1 um inside a channel and 23.6 um between channels here; a channel wider than about 20.7 um would merge the
+       groups.
+     - note
+     - None. The floorplan fixes the channel at 14 um.
+     - None.
+   * - P9
+     - The reach's figures in the settings leave out that slew depends on the driver and its load count as well:
+       a BUFx16f load 93.0 um out saw 54.7 ps on ``freeze-9``.
+     - note
+     - None.
      - None.

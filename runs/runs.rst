@@ -394,3 +394,15 @@ last column.
      - 0
      - 12,330
      - ``freeze-9.rst``
+   * - freeze-10
+     - e2e7ec1
+     - ``freeze-9``'s placement, tree stage onward rebuilt with every clock net held to a 60 um clock reach: GDS;
+       ``signoff-13`` passed; every clock-network pin within 65 ps at SS, TT and FF; skew 51.0 ps at SS; RC correlation
+       missed (10.29%, 29 over)
+     - +49.9 (sign-off)
+     - 0
+     - +11.7 SS, +10.6 FF (sign-off)
+     - 0
+     - 0
+     - 12,339
+     - ``freeze-10.rst``

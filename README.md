@@ -122,7 +122,7 @@ Closed:
   (on `freeze-7`'s views).
 - Spare cells with their tie nets named at placement, the scan port buffers at placement, the ECO's second round, the
   route scan for DRT-1231 and the check on `LANES`, each with its review row in `doc/design_review.rst`.
-- CI with every check kept, passing on a fresh clone of `27553f9` (659 s) with an empty home folder.
+- CI with every check kept, passing on a fresh clone of `9ec5f51` (705 s) with an empty home folder.
 
 Open:
 
